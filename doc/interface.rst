@@ -1,0 +1,192 @@
+Chiayi-DE interface
+===================
+
+This is what is seen at the ports and registers of ``chiayi_de``. The function
+and the pipeline are in the specification (Chiayi-DE detail enhancer:
+specification).
+
+Ports
+-----
+
+========================= ===== ===== ========= ===== ==========================================
+Port                      Dir   Width Clock     Edge  Use
+========================= ===== ===== ========= ===== ==========================================
+pix_clk                   in    1               west  pixel clock, 12.626 ns
+pix_rst_n                 in    1     async     west  pixel domain reset, active low
+pix_in_valid              in    1     pix_clk   west  a pixel is present
+pix_in_data               in    10    pix_clk   west  luma
+pix_in_sof                in    1     pix_clk   west  first pixel of a frame
+pix_in_eol                in    1     pix_clk   west  last pixel of a line
+pix_in_eof                in    1     pix_clk   west  last pixel of a frame
+pix_out_valid             out   1     pix_clk   east  an output pixel is present
+pix_out_data              out   10    pix_clk   east  luma
+pix_out_sof               out   1     pix_clk   east  first pixel of a frame
+pix_out_eol               out   1     pix_clk   east  last pixel of a line
+pix_out_eof               out   1     pix_clk   east  last pixel of a frame
+reg_clk                   in    1               north register clock, 40 ns
+reg_rst_n                 in    1     async     north register domain reset, active low
+cfg_req                   in    1     reg_clk   north request, four-phase
+cfg_write                 in    1     reg_clk   north write, not read
+cfg_addr                  in    8     reg_clk   north byte address
+cfg_wdata                 in    32    reg_clk   north write data
+cfg_ack                   out   1     reg_clk   north acknowledge
+cfg_rdata                 out   32    reg_clk   north read data, valid while cfg_ack is high
+scan_en                   in    1               south shift enable
+scan_mode                 in    1               south test mode
+scan_in                   in    8               south chain inputs
+scan_out                  out   8               south chain outputs
+========================= ===== ===== ========= ===== ==========================================
+
+All pixel ports are sampled and driven on the rising edge of ``pix_clk`` and
+all register ports on the rising edge of ``reg_clk``. Inputs of the pixel
+stream are read only while ``pix_in_valid`` is high. In functional use
+``scan_en`` and ``scan_mode`` are 0. Chains 0 to 6 shift on ``pix_clk`` and
+chain 7 on ``reg_clk``. The RTL drives ``scan_out`` low, and the chains are
+stitched in the layout.
+
+Pixel stream
+------------
+
+The stream, its markers, the supported geometry, the latency L = (R + 1) P + D
+with D = 46, and the flush lines are given in the specification. On the
+nominal raster (1440 x 1100 clocks, 1280 x 1024 pixels) L is 4366 clocks.
+The output has exactly the valid and marker pattern of the input, delayed by L.
+The block never stalls the input and has no back-pressure.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``:
+
+1. The requester raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
+   ``cfg_wdata`` stable.
+2. The block performs the access at the first rising edge at which it samples
+   ``cfg_req`` high and ``cfg_ack`` is low, and raises ``cfg_ack`` from that
+   edge. For a read, ``cfg_rdata`` is valid from the same edge until
+   ``cfg_ack`` falls.
+3. The requester lowers ``cfg_req``.
+4. The block lowers ``cfg_ack`` at the first rising edge at which it samples
+   ``cfg_req`` low.
+
+The request inputs must stay stable from the rise of ``cfg_req`` until
+``cfg_ack`` is seen high. A new request starts only after ``cfg_ack`` has
+fallen. Each request is performed exactly once. While ``reg_rst_n`` is low or
+its synchronizer has not yet released, ``cfg_ack`` stays low and no request is
+performed. A request that is held high through a register reset is performed
+at the first edge after the release. ``cfg_rdata`` is 0 while ``cfg_ack`` is
+low.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. A read of any other address
+returns 0, and a write to it is acknowledged and ignored. Bits not listed read
+0.
+
+======= ================ ====== ==============================================
+Address Name             Access Contents
+======= ================ ====== ==============================================
+0x00    ID               RO     0x43444531
+0x04    CONTROL          RW     bit 0 BYPASS, bit 1 UPDATE (write 1, reads 0)
+0x08    REGULARIZATION   RW     bits 15:0 EPS
+0x0C    FINE_GAIN        RW     bits 7:0 GAIN
+0x10    MEDIUM_GAIN      RW     bits 7:0 GAIN
+0x14    STATUS           RO     bit 0 BUSY, bit 1 PENDING
+======= ================ ====== ==============================================
+
+============== ========= ==================================================
+Field          Reset     Meaning
+============== ========= ==================================================
+BYPASS         0         1: the output is the input, at the same latency
+EPS            256       regularization e in the units of the scaled
+                         covariances. A write of 0 is stored as 1.
+FINE_GAIN      64        fine-detail gain, unsigned, 64 is unity
+MEDIUM_GAIN    64        medium-detail gain, unsigned, 64 is unity
+BUSY           0         a transfer to the pixel domain is in flight
+PENDING        0         an update is waiting for the transfer in flight
+============== ========= ==================================================
+
+Parameter sets
+~~~~~~~~~~~~~~
+
+There are four copies of the parameter set.
+
+* Staging: what the register port writes and reads back (BYPASS, EPS and the
+  gains). A write to staging does nothing more.
+* Committed: loaded from staging by a write of CONTROL with UPDATE = 1. The
+  BYPASS bit of that same write is taken into staging first, so the write
+  commits the value it carries. Only such a write and a register reset change
+  the committed set.
+* Held: loaded from the committed set when a transfer is issued, and not
+  changed again until that transfer's acknowledge returns. It has no reset.
+* Active: in the pixel domain, loaded from the held set at a sof, and carried
+  by that frame's lines through the pipeline.
+
+A transfer is issued by an update write when none is in flight, by the return
+of an acknowledge while an update is pending, and by the end of a reset.
+Issuing it loads the held set and toggles a request, which crosses into
+``pix_clk`` through a two-flop synchronizer. The pixel domain takes the held
+set at the next sof and returns an acknowledge toggle through a two-flop
+synchronizer on ``reg_clk``. BUSY is set from the issue to the return of the
+acknowledge.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+================================== ==========================================
+Case                               Outcome
+================================== ==========================================
+Update written while BUSY          PENDING is set and the committed set takes
+                                   the new values at once. When the
+                                   acknowledge returns, one transfer carries
+                                   the committed set as it is then. Further
+                                   updates before that only renew the
+                                   committed set.
+Staging write during a transfer    Staging changes. The held set and the
+                                   transfer do not.
+Update that reaches the pixel      The set lands in that frame, all of it.
+domain before a sof
+Update that reaches it too late    The set lands in the next frame, all of it.
+for a sof
+Pixel reset during a transfer      The transfer is dropped at both ends. After
+                                   the release a forced transfer carries the
+                                   committed set, and the first frame taken
+                                   runs on it.
+Register reset during a transfer   The transfer is dropped at both ends. The
+                                   frame in progress keeps its set. The forced
+                                   transfer carries the reset values.
+Both resets together               As for a pixel reset, with the reset values.
+Read and write of one SRAM address Never issued by the block.
+in one clock
+sof inside a frame                 Given in the specification under *Outside
+                                   the supported geometry*.
+================================== ==========================================
+
+Timing of an update
+~~~~~~~~~~~~~~~~~~~
+
+Let E be the rising edge of ``reg_clk`` at which the update write is performed
+(with BUSY clear), or at which the acknowledge that releases a pending update
+is seen. A sof presented in a pixel clock that begins 3 pixel clock periods or
+more after E takes the new set. A sof presented in a clock that begins less
+than 2 periods after E takes the old one. Between the two, either set may be
+taken, and always the whole of one. The acknowledge is seen on ``reg_clk``
+2 to 3 register clocks after the sof that takes the set, and BUSY falls then.
+
+Resets
+~~~~~~
+
+Each reset must be held low for at least 160 ns with both clocks running.
+``cfg_ack`` is low while the register domain is in reset, and
+``pix_out_valid`` is low while the pixel domain is in reset. After a pixel
+reset the first frame taken is the first whose sof is presented once the
+forced transfer has arrived, at most 32 pixel clocks after the later of the two
+releases. The specification states what a reset of one domain alone does.
+
+Scan
+----
+
+With ``scan_mode`` at 1 the reset synchronizers are bypassed, so the reset
+ports act directly. With ``scan_en`` at 1 every chain shifts by one bit per
+rising edge of its clock, and every clock gate passes its clock. The SRAMs are
+outside the chains.

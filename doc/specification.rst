@@ -1,0 +1,437 @@
+Chiayi-DE detail enhancer: specification
+=========================================
+
+Chiayi-DE sharpens the luma of a machine-vision camera stream. It runs a
+guided filter whose guide has two channels, the luma itself (I1) and a 3-tap
+horizontal low-pass of it (I2). The filter's base layer is kept, the fine and
+medium detail around it are boosted with separate gains, and the part of the
+boosted detail that opposes the local edge polarity is removed, which
+suppresses halos. The block takes one 10-bit pixel per clock at 79.2 MHz and
+gives one pixel per clock after a constant latency.
+
+The same RTL builds on sky130 (sky130_fd_sc_hd with the kit's 1RW+1R 512x32
+SRAM) and, as a synthesized reference, on IHP SG13G2 with that kit's two-port
+512x32 SRAM. Only the memory and clock-gate wrappers differ between kits.
+
+This document is the specification that the reference model, the RTL and the
+testbench are written from. Ports and registers are in the interface
+document (Chiayi-DE interface).
+
+Stream
+------
+
+Pixels arrive in raster order, one per clock while ``pix_in_valid`` is high.
+The nominal raster is 1440 x 1100 clocks with 1280 x 1024 active pixels at
+50 frames/s, so a line time is 1440 clocks and the clock period is 12.626 ns.
+
+* ``pix_in_sof`` marks the first pixel of a frame, ``pix_in_eol`` the last
+  pixel of every line and ``pix_in_eof`` the last pixel of a frame. Markers are
+  read only while ``pix_in_valid`` is high.
+* A line is the run of valid pixels from the first valid after an eol (or the
+  sof) to the next eol. Within a line, valid is high on consecutive clocks.
+* The block takes the frame geometry from the markers, never from registers.
+  The frame width W is the pixel count of its first line. The frame height H
+  is the number of lines up to and including the one with eof.
+* The line period P of a frame is the number of clocks from its sof to the
+  first pixel of its second line.
+
+Supported geometry:
+
+=============================== =================
+Item                            Range
+=============================== =================
+width W                         8 to 1280 pixels
+height H                        3 lines or more
+horizontal blanking             16 clocks or more
+line period P                   one value throughout a frame
+vertical blanking               4 line periods or more
+=============================== =================
+
+What the block does outside this range is stated under *Outside the supported
+geometry* below.
+
+Output
+------
+
+Output pixel (y, x) carries the markers that input pixel (y, x) carried, and
+appears exactly L clocks after it, where
+
+    L = (R + 1) * P + D,   D = 46
+
+and R is the statistics window radius (``STAT_RADIUS``, 2 as built). On the
+nominal raster L = 3 * 1440 + 46 = 4366 clocks. The latency is counted from the
+clock in which a pixel is presented on ``pix_in_*`` to the clock in which the
+same pixel is presented on ``pix_out_*``. Between output pixels
+``pix_out_valid`` is low and the other outputs hold no meaning.
+
+The last R + 1 output rows of a frame are produced during R + 1 flush lines
+that the block times itself after eof, at the frame's line period P, so the
+latency is the same for every pixel of a supported frame. The flush lines end
+before the next sof, since the vertical blanking is at least 4 line periods.
+
+Function
+--------
+
+Every quantity below is an integer. ``>>`` is an arithmetic shift right
+(rounding toward minus infinity), ``clamp(v, lo, hi)`` limits v to the range,
+and ``sign(v)`` is -1, 0 or +1. p(y, x) is the input luma of row y and column x.
+Borders replicate: a reference to a row or column outside the frame takes the
+nearest row or column inside it. R is the window radius and N = (2R + 1)^2.
+
+Second guide channel
+~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    q(y, x) = (p(y, x-1) + 2 * p(y, x) + p(y, x+1) + 2) >> 2
+
+with p's columns clamped to [0, W-1]. q is 10 bits. A reference to q outside
+the frame takes q of the nearest column or row inside it.
+
+Statistics
+~~~~~~~~~~
+
+For each pixel (c, x), with i and j from -R to R and clamped rows and
+columns:
+
+::
+
+    s1  = sum p          s2  = sum q
+    s11 = sum p * p      s22 = sum q * q      s12 = sum p * q
+
+s1 and s2 are at most 15 bits, the others at most 25 bits. The covariances are
+formed in integers and scaled:
+
+::
+
+    v11 = (N * s11 - s1 * s1) >> K
+    v22 = (N * s22 - s2 * s2) >> K
+    v12 = (N * s12 - s1 * s2) >> K
+
+with K = 10 at R = 2 (N = 25) and K = 7 at R = 1 (N = 9). v11 and v22 lie in
+[0, 2^18), v12 in [-2^18, 2^18). These scaled covariances are the units of the
+regularization register.
+
+Regression
+~~~~~~~~~~
+
+With e the regularization (1 to 65535):
+
+::
+
+    d11 = v11 + e                  d22 = v22 + e
+    det = d11 * d22 - v12 * v12    (1 <= det < 2^36)
+    n1  = d22 * v11 - v12 * v12    (signed)
+    n2  = e * v12                  (signed)
+
+det is never zero: flooring keeps v12 * v12 below (v11 + 1)(v22 + 1), and e is
+at least 1.
+
+The reciprocal of det is normalized by a leading-one position, read from a
+table and refined by one Newton step:
+
+::
+
+    k   = floor(log2(det))                      (0 to 35)
+    dn  = det << (35 - k)                       (36 bits, bit 35 set)
+    y0  = TD[dn[34:28]]                         (10 bits)
+    uh  = dn[35:18]                             (18 bits)
+    e1  = (2^28 - uh * y0) >> 10                (18 bits)
+    y1  = (y0 * e1) >> 11                       (17 bits, about 2^16 / (dn / 2^35))
+
+    TD[i] = round(1024 / (1 + (i + 0.5) / 128)),  i = 0 to 127   (1020 down to 513)
+
+The gains are formed from the same normalization. a1 and a2 have 9 fraction
+bits:
+
+::
+
+    a1: if n1 <= 0:  a1 = 0
+        else:        h  = (n1 << (35 - k))[35:18]
+                     a1 = min((h * y1 + 2^23) >> 24, 512)
+
+    a2: m = abs(n2)
+        if m >= det: a2 = 511 if v12 > 0 else -512
+        else:        h  = (m << (35 - k))[35:18]
+                     t  = (h * y1 + 2^23) >> 24
+                     a2 = clamp(sign(v12) * t, -512, 511)
+
+The offset follows from the quantized gains and the window sums, divided by
+512 N through a constant reciprocal:
+
+::
+
+    X  = (512 - a1) * s1 - a2 * s2              (signed, 26 bits)
+    b  = clamp((X * RB + 2^29) >> 30, -2048, 2047)
+
+with RB = 83886 at R = 2 and RB = 233017 at R = 1 (round(2^30 / (512 N))).
+
+The coefficients of pixel (c, x) are packed into one 32-bit word:
+
+============ ====== ======================================
+Bits         Field  Range
+============ ====== ======================================
+31:20        b      -2048 to 2047, two's complement
+19:10        a2     -512 to 511, two's complement
+9:0          a1     0 to 512
+============ ====== ======================================
+
+Coefficient average
+~~~~~~~~~~~~~~~~~~~
+
+The coefficients are averaged over 3 x 3 pixels with the binomial weights
+w(i, j) = (2 - |i|)(2 - |j|), i and j from -1 to 1, which sum to 16. Rows and
+columns are clamped as for every other reference:
+
+::
+
+    A1 = sum w * a1      (0 to 8192)
+    A2 = sum w * a2      (-8192 to 8176)
+    B  = sum w * b       (-32768 to 32752)
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+For output pixel (y, x), with p = p(y, x), q = q(y, x), the averaged
+coefficients of (y, x), and the fine gain gf and medium gain gm (8 bits,
+unity = 64):
+
+::
+
+    base = clamp((A1 * p + A2 * q + 512 * B + 4096) >> 13, 0, 1023)
+    df   = p - q                     fine detail
+    dm   = q - base                  medium detail
+    uf   = gf * df                   boosted detail, scaled by 64
+    um   = gm * dm
+
+The boosted detail (uf, um) is projected onto the local regression gradient
+g = (g1, g2):
+
+::
+
+    g1 = A1 >> 4        (0 to 512)
+    g2 = A2 >> 4        (-512 to 511)
+    P  = uf * g1 + um * g2
+    G  = g1 * g1 + g2 * g2
+    S  = g1 + g2
+
+The edge polarity at the pixel is sign(dm). The component along g opposes it
+when P and dm are both non-zero and of opposite sign. Only then is it removed:
+
+::
+
+    remove = G != 0 and P * dm < 0
+
+    if remove:
+        k2 = floor(log2(G))                     (0 to 19)
+        gn = G << (19 - k2)                     (20 bits, bit 19 set)
+        T  = (abs(P) * TG[gn[18:12]]) >> (9 + k2)
+        r  = sign(P) * T * S
+    else:
+        r  = 0
+
+    TG[j] = round(512 / (1 + (j + 0.5) / 128)),  j = 0 to 127   (510 down to 257)
+
+    out = clamp(base + ((uf + um - r + 32) >> 6), 0, 1023)
+
+On a flat patch g is zero, so G is zero and nothing is removed. With both
+gains at unity and nothing removed, out equals p.
+
+With bypass set, out = p, at the same latency.
+
+Bounds that the RTL relies on: abs(P) < 2^29, T < 2^19 (since abs(P)/G is at
+most the length of (uf, um)), abs(r) < 2^20.
+
+Frames and parameters
+---------------------
+
+The parameter set is the bypass bit, the regularization e, the fine gain and
+the medium gain. Each frame runs on one set from its first pixel through its
+last output pixel. The set of a frame is chosen at its sof and travels with the
+frame's lines through the pipeline: each unit switches to it when that frame's
+first line reaches the unit. The tail of the previous frame never meets the new
+set, whatever the geometry.
+
+Software changes the set through the register port (interface document). An
+update lands at a frame boundary, all of the set together.
+
+Clocks and resets
+-----------------
+
+======== ========== =================================================
+Clock    Period     Drives
+======== ========== =================================================
+pix_clk  12.626 ns  the datapath, the nine SRAMs, the pixel side of
+                    the parameter transfer
+reg_clk  40 ns      the register port, staging and committed registers,
+                    the register side of the parameter transfer
+======== ========== =================================================
+
+The two clocks are asynchronous. In the shift mode (``scan_en`` and
+``scan_mode`` both 1) both run at 25 MHz.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. ``scan_mode`` bypasses the synchronizers.
+Each reset must be held low for at least 160 ns (four register clock periods,
+13 pixel clock periods), with both clocks running, so that the other domain's
+synchronizer sees it.
+
+* A pixel reset clears the datapath control, the line and frame counters, the
+  output markers and the pixel side of the parameter transfer. ``pix_out_valid``
+  is low from the assertion. The active parameter set keeps its value. In the
+  register domain the pixel reset, passed through an ordinary two-flop
+  synchronizer, clears only the register side of the transfer. The register
+  values are kept.
+* A register reset sets the staging and committed registers to their reset
+  values, clears the register side of the transfer and holds ``cfg_ack`` low.
+  In the pixel domain it passes through an ordinary two-flop synchronizer and
+  clears only the pixel side of the transfer. The frame in progress keeps its
+  parameters.
+* The end of any reset forces one transfer of the committed set, once both
+  resets are released.
+* After a pixel reset, the pixel domain ignores its input until the forced
+  transfer has reached it, and then starts at the next sof, with the
+  transferred set. A sof presented 32 pixel clocks or more after the later of
+  the two releases is taken. Pixels before it are dropped and give no output.
+* After a register reset alone, the pixel stream goes on. The forced transfer
+  carries the reset values, which take effect at the next sof that the normal
+  update timing admits.
+
+Datapath
+--------
+
+Pipeline
+~~~~~~~~
+
+A pixel presented in clock n is held in the input register in clock n + 1,
+which is stage 0 of the pipeline. Stage k is clock n + 1 + k. The output
+register holds the pixel at stage 45, so D = 46.
+
+=================== ================================================ ======
+Unit                Work                                             Stages
+=================== ================================================ ======
+control             input register and marker decode                 0
+line_store,         column look-ahead (3), window rows and border    1-14
+statistics          selects (2), products, column and row sums,
+                    covariances (8), spare (1)
+regression          determinant, reciprocal, gains, offset           15-29
+coef_store,         column look-ahead (1), 3x3 average (3), base     30-45
+reconstruct         and detail, projection and polarity, recombine
+                    and clip, output register
+=================== ================================================ ======
+
+Each unit has a fixed latency and pads with registers where its logic is
+shorter, so the sum is exactly D.
+
+Lines
+~~~~~
+
+The control unit turns the input into a stream of lines: the pixels of each
+input line in the clocks in which they arrive, followed after eof by R + 1
+flush lines of W clocks each, whose first pixels come P, 2P, ... (R+1)P clocks
+after the first pixel of the frame's last line. Let s count the lines of a
+frame from 0, flush lines included. Line s produces coefficient row c = s - R
+(for 0 <= c <= H - 1) and output row y = s - R - 1 (for 0 <= y <= H - 1).
+
+Each line carries its own information, which every unit takes at the line's
+first pixel and hands to the next unit:
+
+* the source of each window row, in lines before this one (0 is the input,
+  1 to 4 are LS0 to LS3): for window row i (-R to R) it is
+  clamp(R - i, s - (H - 1), s),
+* whether the line produces a coefficient row and an output row, whether the
+  output row is the first (y = 0) or the last (y = H - 1), and the parity of c,
+* the frame's parameter set.
+
+Memories
+~~~~~~~~
+
+Every macro sits behind one wrapper with a write port (enable, address, data)
+and a read port (enable, address, data). An access presented in clock n is
+taken by the macro at the end of clock n. A write is complete by clock n + 1.
+Read data appears at the wrapper's output in clock n + 2 and holds until the
+data of the next read replaces it. No macro is read and written at one
+address in the same clock.
+
+On sky130 the macro drives read data 0.4 ns after the falling edge. The
+wrapper registers it at once, with no logic before the register, and clocks
+that register through the clock-gate wrapper only in the clock after a read.
+The sky130 model drives X after every rising edge, while the IHP macro holds
+its data, so the shared logic sees the same data from both.
+
+Line store
+~~~~~~~~~~
+
+While input line s arrives, LS0 to LS3 hold lines s-1 to s-4 in fixed
+places, three pixels to a word: pixel x is in word x / 3, bits
+10 (x mod 3) + 9 to 10 (x mod 3), and bits 31:30 are zero. Every third clock
+each macro reads one word for the window and, in a later clock, writes at
+that address the word that the macro before it read (LS0 writes the packed
+input). Lines move by this cascade, so no select rotates. Word 0 of a line is
+read during the blanking before it.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+The coefficient words of two rows, c - 1 and c - 2, fill 2560 words of CS0
+to CS4. Slot A is words 0 to 1279 and slot B words 1280 to 2559, where word
+w is address w mod 512 of CS(w / 512). Row c goes to slot A when c is even and
+to slot B when c is odd. Column x of a slot is its word x. For each column
+both slots are read, always in two different macros, and row c is written at
+that column into the older slot a few clocks later, so a macro sees at most one
+read and one write per clock, never at one address. Row c itself comes
+straight from the regression.
+
+At the first output row, row c - 2 is replaced by row c - 1. At the last, row
+c is replaced by row c - 1.
+
+Clock gating and bypass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gating is explicit, through the clock-gate wrapper, whose test enable is
+``scan_en``. In a bypass frame the arithmetic of statistics, regression,
+coefficient store and reconstruction is stopped, while the line store, the
+bypass delay path and the control keep their clock. A unit's gate follows the
+bypass bit of the line in that unit. A bypass frame has the same latency and
+markers.
+
+Outside the supported geometry
+------------------------------
+
+* A line with fewer pixels than the first, or with a gap in valid: the output
+  row still has W pixels at the stated timing. Pixel values of that frame are
+  not specified.
+* A line period that changes within a frame: each output row keeps the timing
+  of the input line that produces it (row y with line y + R + 1), so its
+  latency changes by the same amount. Flush lines use the period P of the
+  frame's first two lines. A period that changes between frames is supported.
+* A sof inside a frame: the new frame starts. Output rows already started are
+  completed, no later row of the old frame is output, and the old frame's eof
+  never appears at the output.
+* A frame without eof: the block waits for eof or the next sof.
+* Valid pixels before the first sof after a reset are dropped.
+
+Design
+------
+
+Units
+~~~~~
+
+================ ============== ===============================================
+Unit             Module         Contents
+================ ============== ===============================================
+Line store       line_store     LS0 to LS3, pack and unpack, row cascade, window
+                                rows with border replication
+Statistics       statistics     I2, products, 5x5 box sums, covariances
+Regression       regression     determinant, reciprocal, gains, offset
+Coefficient      coef_store     packing, CS0 to CS4, slot addressing, 3x3
+store                           average
+Reconstruction   reconstruct    delayed I1 and I2, base, detail, projection,
+                                polarity, clip, bypass select
+Control          control        register port, staging, committed and held
+                                sets, clock crossing, line timing, flush lines,
+                                markers
+================ ============== ===============================================
+
+The top, ``chiayi_de``, holds the units and the wrappers ``sram_512x32``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``.
