@@ -51,6 +51,7 @@ The stream, its markers, the supported geometry, the latency L = (R + 1) P + D
 with D = 46, and the flush lines are given in the specification. On the
 nominal raster (1440 x 1100 clocks, 1280 x 1024 pixels) L is 4366 clocks.
 The output has exactly the valid and marker pattern of the input, delayed by L.
+While ``pix_out_valid`` is low, ``pix_out_data`` and the output markers are 0.
 The block never stalls the input and has no back-pressure.
 
 Register port

@@ -43,7 +43,8 @@ Item                            Range
 width W                         8 to 1280 pixels
 height H                        3 lines or more
 horizontal blanking             16 clocks or more
-line period P                   one value throughout a frame
+line period P                   one value throughout a frame,
+                                4095 clocks at most
 vertical blanking               4 line periods or more
 =============================== =================
 
@@ -62,7 +63,7 @@ and R is the statistics window radius (``STAT_RADIUS``, 2 as built). On the
 nominal raster L = 3 * 1440 + 46 = 4366 clocks. The latency is counted from the
 clock in which a pixel is presented on ``pix_in_*`` to the clock in which the
 same pixel is presented on ``pix_out_*``. Between output pixels
-``pix_out_valid`` is low and the other outputs hold no meaning.
+``pix_out_valid`` is low and ``pix_out_data`` and the markers are 0.
 
 The last R + 1 output rows of a frame are produced during R + 1 flush lines
 that the block times itself after eof, at the frame's line period P, so the
@@ -106,11 +107,12 @@ formed in integers and scaled:
 
     v11 = (N * s11 - s1 * s1) >> K
     v22 = (N * s22 - s2 * s2) >> K
-    v12 = (N * s12 - s1 * s2) >> K
+    v12 = sign(C) * (abs(C) >> K),   C = N * s12 - s1 * s2
 
 with K = 10 at R = 2 (N = 25) and K = 7 at R = 1 (N = 9). v11 and v22 lie in
-[0, 2^18), v12 in [-2^18, 2^18). These scaled covariances are the units of the
-regularization register.
+[0, 2^18), v12 in (-2^18, 2^18). v12 is rounded toward zero, not down: a
+floored negative v12 can exceed the bound below and make det zero at e = 1.
+These scaled covariances are the units of the regularization register.
 
 Regression
 ~~~~~~~~~~
@@ -124,8 +126,8 @@ With e the regularization (1 to 65535):
     n1  = d22 * v11 - v12 * v12    (signed)
     n2  = e * v12                  (signed)
 
-det is never zero: flooring keeps v12 * v12 below (v11 + 1)(v22 + 1), and e is
-at least 1.
+det is never zero: v11 and v22 are floored and v12 is rounded toward zero, so
+v12 * v12 stays below (v11 + 1)(v22 + 1), and e is at least 1.
 
 The reciprocal of det is normalized by a leading-one position, read from a
 table and refined by one Newton step:
@@ -194,18 +196,19 @@ Reconstruction
 
 For output pixel (y, x), with p = p(y, x), q = q(y, x), the averaged
 coefficients of (y, x), and the fine gain gf and medium gain gm (8 bits,
-unity = 64):
+unity = 64), the pixel is split into the guided base, the medium detail and
+the fine detail, p = base + dm + df:
 
 ::
 
     base = clamp((A1 * p + A2 * q + 512 * B + 4096) >> 13, 0, 1023)
     df   = p - q                     fine detail
     dm   = q - base                  medium detail
-    uf   = gf * df                   boosted detail, scaled by 64
-    um   = gm * dm
+    uf   = (gf - 64) * df            boost of each detail, scaled by 64
+    um   = (gm - 64) * dm
 
-The boosted detail (uf, um) is projected onto the local regression gradient
-g = (g1, g2):
+The boost (uf, um) is what the gains add to the detail. It is projected onto
+the local regression gradient g = (g1, g2):
 
 ::
 
@@ -232,15 +235,16 @@ when P and dm are both non-zero and of opposite sign. Only then is it removed:
 
     TG[j] = round(512 / (1 + (j + 0.5) / 128)),  j = 0 to 127   (510 down to 257)
 
-    out = clamp(base + ((uf + um - r + 32) >> 6), 0, 1023)
+    out = clamp(p + ((uf + um - r + 32) >> 6), 0, 1023)
 
 On a flat patch g is zero, so G is zero and nothing is removed. With both
-gains at unity and nothing removed, out equals p.
+gains at unity the boost is zero, so out equals p. With both gains at zero the
+output is the guided base, apart from the removal step.
 
 With bypass set, out = p, at the same latency.
 
-Bounds that the RTL relies on: abs(P) < 2^29, T < 2^19 (since abs(P)/G is at
-most the length of (uf, um)), abs(r) < 2^20.
+Bounds that the RTL relies on: abs(uf) and abs(um) < 2^18, abs(P) < 2^28,
+T < 2^19 (since abs(P)/G is at most the length of (uf, um)), abs(r) < 2^20.
 
 Frames and parameters
 ---------------------
@@ -358,6 +362,15 @@ wrapper registers it at once, with no logic before the register, and clocks
 that register through the clock-gate wrapper only in the clock after a read.
 The sky130 model drives X after every rising edge, while the IHP macro holds
 its data, so the shared logic sees the same data from both.
+
+The capture register samples at the rising edge that also starts the macro's
+next cycle, and the macro's Liberty view has no arc from that edge to its
+output. Timing analysis therefore reports a large hold slack on this path
+whatever the skew, and a capture clock that arrives after the macro's clock
+would sample data that the macro is already changing. The clock tree must
+deliver the capture register's clock at least 0.2 ns before the macro's read
+clock (``clk1``) at every corner. The half-period setup path pays for it. A
+script of ours checks this order on the routed design at each corner.
 
 Line store
 ~~~~~~~~~~
