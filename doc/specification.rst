@@ -110,7 +110,8 @@ formed in integers and scaled:
     v12 = sign(C) * (abs(C) >> K),   C = N * s12 - s1 * s2
 
 with K = 10 at R = 2 (N = 25) and K = 7 at R = 1 (N = 9). v11 and v22 lie in
-[0, 2^18), v12 in (-2^18, 2^18). v12 is rounded toward zero, not down: a
+[0, 163520], the largest scaled variance of 10-bit pixels at either radius, and
+v12 in [-163520, 163520]. v12 is rounded toward zero, not down: a
 floored negative v12 can exceed the bound below and make det zero at e = 1.
 These scaled covariances are the units of the regularization register.
 
