@@ -1,20 +1,78 @@
 {
   "top": "chiayi_de",
-  "files": ["rtl/ihp/sram_512x32.sv", "rtl/ihp/clock_gate.sv", "rtl/*.sv"],
+  "files": [
+    "rtl/ihp/sram_512x32.sv",
+    "rtl/ihp/clock_gate.sv",
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 12.626, "target_ns": 12.626},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 12.626,
+      "target_ns": 12.626
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "chiayi_de_tb", "files": ["tb/*.sv"], "inc": [], "data": ["tests/cases/*"], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "chiayi_de_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*"
+    ],
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=borders",
+      "+test=period",
+      "+test=images",
+      "+test=registers",
+      "+test=pixel_reset",
+      "+test=register_reset",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/chiayi_de_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/chiayi_de_ihp/setup.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/chiayi_de_ihp/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -378,11 +378,63 @@ Line store
 
 While input line s arrives, LS0 to LS3 hold lines s-1 to s-4 in fixed
 places, three pixels to a word: pixel x is in word x / 3, bits
-10 (x mod 3) + 9 to 10 (x mod 3), and bits 31:30 are zero. Every third clock
+10 (x mod 3) + 9 to 10 (x mod 3). Bits 31:30 are not used. Every third clock
 each macro reads one word for the window and, in a later clock, writes at
 that address the word that the macro before it read (LS0 writes the packed
 input). Lines move by this cascade, so no select rotates. Word 0 of a line is
 read during the blanking before it.
+
+Access schedule
+^^^^^^^^^^^^^^^
+
+The line store runs a three-clock cycle that follows the columns of the line
+at stage 0. The phase of a clock is the column at stage 0 modulo 3, and it is
+0 in every clock between lines. A word address w covers columns 3w to 3w + 2.
+Every macro does the same thing in the same clock, and all of them share one
+address counter.
+
+===== ================= =====================================================
+Phase Column at stage 0 Access
+===== ================= =====================================================
+0     3w                none
+1     3w + 1            read word w + 1 (only while column 3w + 1 is valid)
+2     3w + 2            write word w
+===== ================= =====================================================
+
+A word read in phase 1 reaches the wrapper output two clocks later, in the
+clock of column 3w + 3, and holds for that column and the next two. The
+wrapper outputs are therefore unpacked in the clock where the column is at
+stage 0, with the phase as the field select, into the stage-1 row registers.
+The row sources then pick the window rows into the stage-2 registers.
+
+In the write of phase 2, LS0 takes the packed input word, made from columns
+3w and 3w + 1 (held in a register) and column 3w + 2 (taken straight from the
+stage-0 data). LS1 to LS3 each take the output of the macro before them, which
+still holds word w of the older line in that clock and changes only in the
+next one.
+
+Word 0 of a line is read in the clock after the last write of the line before
+it, at most 3 clocks after that line's eol. Its data stays at the wrapper
+outputs through the blanking and is replaced by word 1 in the clock of column
+3. In every line the first access after word 0 is therefore the read of word 1
+in the clock of column 1, and the write of word 0 follows in the clock of
+column 2. This also holds for the first line of a frame, because the flush
+lines of the previous frame end with the same read. After a pixel reset the
+first line finds no word 0, which does no harm, since the first line of a
+frame takes every window row from the input.
+
+When a line ends in phase 0 or 1, the phase keeps counting after eol until
+phase 2, and the last partial word is written then. Its unused fields carry
+whatever is on the stage-0 data. They are never used as pixels, because the
+columns beyond W - 1 are copies of column W - 1 made after the unpack. A line
+that ends in phase 1 also reads the word after its last one (address 427 at
+most), and that data is never used.
+
+Reads happen only in phase 1 and in the word-0 clock, which follows a phase-2
+clock and so has phase 0. Writes happen only in phase 2. A macro therefore
+never sees a read and a write in the same clock, at any address. Every word
+is read 4 clocks before it is overwritten (word 0 in the blanking), so each
+macro gives out its old line before it takes the new one.
 
 Coefficient store
 ~~~~~~~~~~~~~~~~~
@@ -398,6 +450,69 @@ straight from the regression.
 
 At the first output row, row c - 2 is replaced by row c - 1. At the last, row
 c is replaced by row c - 1.
+
+Access schedule
+^^^^^^^^^^^^^^^
+
+Let t0 be the clock in which the regression presents the coefficient word of
+(c, 0), so that column x of row c is presented in clock t0 + x. Every access
+of a line is placed relative to that column:
+
+=============== ============================================================
+Clock           Access
+=============== ============================================================
+t0 + x          both slots are read at column x
+t0 + x + 1      row c, column x is written into slot A (c even) or B (c odd)
+t0 + x + 2      the read data of column x meets row c, column x
+=============== ============================================================
+
+Reads are issued in lines that have an output row and writes in lines that
+have a coefficient row. A bypass line issues neither. The line information is
+registered at the line's first column, so the read of column 0 takes it from
+the regression's outputs directly. We delay the coefficient word by two
+registers to meet the read data, and the first of them also holds the write
+data.
+
+Column x is word x of slot A and word 1280 + x of slot B. The address is
+x mod 512 in slot A and (x + 256) mod 512 in slot B, which is x with bit 8
+inverted:
+
+============= =============== ===============
+Columns       Slot A          Slot B
+============= =============== ===============
+0 to 255      CS0, x          CS2, x + 256
+256 to 511    CS0, x          CS3, x - 256
+512 to 767    CS1, x - 512    CS3, x - 256
+768 to 1023   CS1, x - 512    CS4, x - 768
+1024 to 1279  CS2, x - 1024   CS4, x - 768
+============= =============== ===============
+
+Only the two macros that hold the column are enabled, and the read data is
+taken from them with the macro selects delayed by two clocks.
+
+Row c - 2 is in the slot of the parity of c (slot A when c is even) and row
+c - 1 is in the other. At the first output row, row c - 1 stands in for row
+c - 2, and at the last it stands in for row c. The vertical sum of each column
+is formed as it arrives. The left neighbour of column 0 is a copy of column 0,
+and after the line's last column the right neighbour holds column W - 1. The
+averaged coefficients of output pixel (c - 1, x) are registered in clock
+t0 + x + 5 (stage 34).
+
+Each macro sees at most one read and one write per clock, never at one
+address, for these reasons:
+
+* The two reads of a clock are at one column, and no column has both slots in
+  one macro. CS2 holds slot A only for columns 1024 to 1279 and slot B only
+  for columns 0 to 255.
+* A clock has one write, which goes to one macro.
+* The write in clock t0 + x + 1 is at column x and the reads are at column
+  x + 1. Two columns of one slot are different words, and the two slots share
+  no word.
+* The word of row c - 2 at column x is read one clock before row c replaces
+  it.
+* The last write of a line is in clock t0 + W and the next line's first read
+  is at least W + 16 clocks after t0, because the horizontal blanking is at
+  least 16 clocks.
 
 Clock gating and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~

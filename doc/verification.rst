@@ -1,0 +1,149 @@
+Chiayi-DE verification
+======================
+
+The top-level testbench ``chiayi_de_tb`` drives ``chiayi_de`` only through its
+ports and checks every output clock. It was written from the specification
+and the interface document, without the RTL. Pixel values come from the
+reference model, and all timing is computed in the bench from the
+specification's rules.
+
+Bench
+-----
+
+The pixel clock runs at the period given by ``+period_ns`` and ``reg_clk`` at
+40 ns, started at a phase that depends on the test name and ``+seed``, so the
+two clocks drift against each other. Inputs are driven on falling edges and
+outputs are sampled on falling edges. Pixel inputs carry random data and
+markers while ``pix_in_valid`` is low, and the register request inputs carry
+random values while ``cfg_req`` is low.
+
+For every frame sent, the bench records the clock of each line's first pixel.
+Output row y is expected W clocks long from the start of line y + 3 plus 46
+clocks, and the last three rows from the flush lines, which start P, 2P and 3P
+after the last line, where P is the period of the frame's first two lines. In
+every other clock the output must be all zeros. For frames on a constant
+period the bench also checks that every pixel's latency equals 3P + 46.
+
+A frame is sent with one or two parameter sets that it may run on. The output
+must match one of them for the whole frame, which also catches a torn set.
+Two sets are given only where the interface allows either, which is a sof in a
+clock that begins 2 to 3 pixel periods after the update edge E, and a frame in
+progress during a register reset that meets a transfer.
+
+A pixel reset drops every output row that has not finished at the assertion,
+and frames whose sof falls before the forced transfer are sent as frames that
+give no output. The register port is checked on every ``reg_clk`` falling
+edge: ``cfg_ack`` must be low from a register reset until the synchronizer has
+released, and ``cfg_rdata`` must be 0 while ``cfg_ack`` is low. An access
+outside a reset must be acknowledged at the first rising edge and released at
+the next one.
+
+At power-up both resets are asserted together. The register domain is
+released first and programmed, and the pixel domain is released after that,
+so the forced transfer carries the test's first set.
+
+A run ends with ``BENCH PASS`` or ``BENCH FAIL``. A data mismatch prints the
+run, frame, image, row, column, the value expected on each allowed set, the
+value received, the clock and the time. At most three pixels are printed per
+frame, followed by a count of the differing pixels. ``+errors_shown=N``
+changes the limit of 40 printed errors. A watchdog stops a run after 4 ms of
+simulated time.
+
+Test cases
+----------
+
+``tests/gen_cases.py`` imports the reference model and writes the images,
+the parameter sets and the expected output of every image on every set to
+``tests/cases/`` (about 0.7 MB). Images up to 4096 pixels get every set, and
+the large ones get only the sets the bench uses. The bench refers to images
+and sets by their position in the generator's lists.
+
+============ ===================================================================
+Set          Values (bypass, EPS, FINE_GAIN, MEDIUM_GAIN)
+============ ===================================================================
+0            0, 256, 64, 64 (reset values)
+1            0, 40, 150, 96 (workload)
+2, 9         bypass, with reset values and with 10, 100, 30
+3, 4, 5, 11  EPS 1 with gains 64/64, 200/160, 0/0 and 255/255
+6, 7, 8, 10  65535/255/255, 3000/20/180, 10/100/30, 1000/128/0
+12 to 17     random
+============ ===================================================================
+
+Runs
+----
+
+The sign-off adds ``+period_ns=12.626`` to every run. The eleven runs take
+about 3 s together on the RTL in Verilator.
+
+============================= =====================================================
+Plusargs                      Checks
+============================= =====================================================
+``+test=workload``            Two 1280 x 8 frames with different content at a
+                              1440-clock line period on set 1. Every pixel against
+                              the model, latency 4366 for every pixel, one pixel
+                              per clock over each output line. Prints
+                              ``pixels_per_clock``, ``latency_cycles``,
+                              ``latency_spread_cycles`` and ``line_cycles``.
+``+test=borders``             Back-to-back 8 x 3 frames at P = 24 with four blank
+                              lines, bypass and gains changed before every frame.
+                              Widths 9 and 10, heights 3 to 9, two 1280 x 3
+                              frames at P = 1296. Border rows and columns and the
+                              flush lines in every frame.
+``+test=period``              Period changed between frames (28, 40, 33, 29, 4095,
+                              24) and within frames. Each output row keeps the
+                              timing of the line that produces it, and the flush
+                              lines run at the first period. Pixel values are
+                              checked as well.
+``+test=images``              Steps in both polarities and directions, a diagonal,
+                              a saturated block, a flat field, ramps, an impulse
+                              and a checkerboard at EPS 1 on four gain settings.
+``+test=registers``           ID, reset values, readback masks, EPS write of 0
+                              read as 1, unmapped and unaligned addresses, writes
+                              to ID and STATUS ignored. STATUS with the forced
+                              transfer waiting. BUSY against the sof (set within
+                              70 ns, clear after 175 ns). Back-to-back writes and
+                              one update. A second and third update while one is
+                              in flight (PENDING, then the last committed set in
+                              the following frame). Staging writes during a
+                              transfer, CONTROL with UPDATE committing its own
+                              BYPASS bit. The update edge swept from 1 clock after
+                              to 5 clocks before a sof, checked against the
+                              window.
+``+test=pixel_reset``         Pixel reset in the middle of an output row, staging
+                              written during it, an update in the first register
+                              clock and a sof in the first pixel clock after the
+                              release (ignored). A sof 4 clocks after a release
+                              (ignored). Orphan lines after a release and a sof
+                              in the first clock that begins 32 periods after it
+                              (taken). The first frame taken runs on the
+                              committed set, and staging keeps its values.
+``+test=register_reset``      Register reset in the input and in the output of a
+                              frame, which keeps its set, the next frames on the
+                              reset values. A write held through the reset and a
+                              read raised in the first clock after it are
+                              performed at the third or fourth edge after the
+                              release. A reset while ``cfg_ack`` is high.
+``+test=reset_sweep +seed=1`` Pixel, register and both resets of exactly 160 ns,
+``+test=reset_sweep +seed=2`` asserted at every pixel clock from 2 before to 17
+                              after the edge E of an update, with a random phase
+                              within the clock. Then eight resets at random points
+                              of running traffic. The next frames must run on the
+                              committed set (pixel reset) or the reset values, and
+                              staging is read back.
+``+test=random +seed=1``      Fourteen frames of random geometry (widths 8 to 400,
+``+test=random +seed=2``      heights 3 to 8, random blanking), content and sets,
+                              with updates early, inside the update window, or
+                              twice before one sof.
+============================= =====================================================
+
+Notes
+-----
+
+* A sof between the release of a pixel reset and 32 clocks after it may be
+  taken or not, so the bench sends none there except the two that the
+  synchronizer delays make certain to be ignored (1 and 4 clocks after).
+* The interface leaves the fate of a transfer open when a register reset meets
+  it, so the frame in progress is accepted on either the old or the new set.
+* The bench checks that data and markers are 0 from the first falling edge
+  after a pixel reset is asserted, as stated for every clock in which
+  ``pix_out_valid`` is low.
