@@ -49,7 +49,7 @@ Pixel stream
 
 The stream, its markers, the supported geometry, the latency L = (R + 1) P + D
 with D = 46, and the flush lines are given in the specification. On the
-nominal raster (1440 x 1100 clocks, 1280 x 1024 pixels) L is 4366 clocks.
+nominal raster (1440 x 1100 clocks, 1280 x 1024 pixels) L is 2926 clocks (R = 1).
 The output has exactly the valid and marker pattern of the input, delayed by L.
 While ``pix_out_valid`` is low, ``pix_out_data`` and the output markers are 0.
 The block never stalls the input and has no back-pressure.

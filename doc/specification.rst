@@ -59,8 +59,8 @@ appears exactly L clocks after it, where
 
     L = (R + 1) * P + D,   D = 46
 
-and R is the statistics window radius (``STAT_RADIUS``, 2 as built). On the
-nominal raster L = 3 * 1440 + 46 = 4366 clocks. The latency is counted from the
+and R is the statistics window radius (``STAT_RADIUS``, 1 as built). On the
+nominal raster L = 2 * 1440 + 46 = 2926 clocks. The latency is counted from the
 clock in which a pixel is presented on ``pix_in_*`` to the clock in which the
 same pixel is presented on ``pix_out_*``. Between output pixels
 ``pix_out_valid`` is low and ``pix_out_data`` and the markers are 0.

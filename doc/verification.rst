@@ -18,11 +18,13 @@ markers while ``pix_in_valid`` is low, and the register request inputs carry
 random values while ``cfg_req`` is low.
 
 For every frame sent, the bench records the clock of each line's first pixel.
-Output row y is expected W clocks long from the start of line y + 3 plus 46
-clocks, and the last three rows from the flush lines, which start P, 2P and 3P
+Output row y is expected W clocks long from the start of line y + R + 1 plus
+46 clocks, and the last R + 1 rows from the flush lines, which start P, 2P, ...
+(R + 1)P
 after the last line, where P is the period of the frame's first two lines. In
 every other clock the output must be all zeros. For frames on a constant
-period the bench also checks that every pixel's latency equals 3P + 46.
+period the bench also checks that every pixel's latency equals (R + 1)P + 46.
+The bench takes R = 1, the radius as built.
 
 A frame is sent with one or two parameter sets that it may run on. The output
 must match one of them for the whole frame, which also catches a torn set.
@@ -80,7 +82,7 @@ Plusargs                      Checks
 ============================= =====================================================
 ``+test=workload``            Two 1280 x 8 frames with different content at a
                               1440-clock line period on set 1. Every pixel against
-                              the model, latency 4366 for every pixel, one pixel
+                              the model, latency 2926 for every pixel, one pixel
                               per clock over each output line. Prints
                               ``pixels_per_clock``, ``latency_cycles``,
                               ``latency_spread_cycles`` and ``line_cycles``.

@@ -1,6 +1,6 @@
 // Chiayi-DE detail enhancer top level.
 module chiayi_de #(
-  parameter int STAT_RADIUS = 2
+  parameter int STAT_RADIUS = 1
 ) (
   input  logic        pix_clk,
   input  logic        pix_rst_n,

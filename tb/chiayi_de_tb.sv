@@ -4,7 +4,7 @@ module chiayi_de_tb;
 
   // CONSTANTS
 
-  localparam int RADIUS = 2;
+  localparam int RADIUS = 1;
   localparam int D = 46;
   localparam int MAX_FRAMES = 1024;
   localparam int MAX_LINES = 16;
