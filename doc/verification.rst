@@ -58,7 +58,23 @@ Test cases
 the parameter sets and the expected output of every image on every set to
 ``tests/cases/`` (about 0.7 MB). Images up to 4096 pixels get every set, and
 the large ones get only the sets the bench uses. The bench refers to images
-and sets by their position in the generator's lists.
+and sets by their position in the generator's lists, and the header of
+``images.hex`` gives the range of the random images.
+
+Three images are designed for corners of the regression that random content
+reaches about once in a million pixels:
+
+* ``low_contrast`` is a flat field with noise of 4 to 16 levels. At EPS 1 its
+  det stays between 1 and a few hundred, so the reciprocal is normalized by
+  the longest shifts.
+* ``a2_limits`` and ``offset_steps`` are rows of 3 x 5 patches, each of which
+  fixes the window of its centre pixel. In ``a2_limits`` a2 saturates at 511
+  and -512 and is rounded onto both limits without saturation. In
+  ``offset_steps`` the sum X RB + 2^29 lies less than 2^11 above a multiple of
+  2^30, the nearest that b comes to a rounding step.
+
+The patches were found by a search over random patches and are listed in the
+generator.
 
 ============ ===================================================================
 Set          Values (bypass, EPS, FINE_GAIN, MEDIUM_GAIN)
@@ -75,7 +91,7 @@ Runs
 ----
 
 The sign-off adds ``+period_ns=12.626`` to every run. The eleven runs take
-about 3 s together on the RTL in Verilator.
+about 4 s together on the RTL in Verilator.
 
 ============================= =====================================================
 Plusargs                      Checks
@@ -98,7 +114,10 @@ Plusargs                      Checks
                               checked as well.
 ``+test=images``              Steps in both polarities and directions, a diagonal,
                               a saturated block, a flat field, ramps, an impulse
-                              and a checkerboard at EPS 1 on four gain settings.
+                              and a checkerboard, and the three designed images,
+                              at EPS 1 on four gain settings. The case images
+                              again on set 10, where the base falls below 0
+                              beside the saturated block and the impulse.
 ``+test=registers``           ID, reset values, readback masks, EPS write of 0
                               read as 1, unmapped and unaligned addresses, writes
                               to ID and STATUS ignored. STATUS with the forced
@@ -108,9 +127,13 @@ Plusargs                      Checks
                               in flight (PENDING, then the last committed set in
                               the following frame). Staging writes during a
                               transfer, CONTROL with UPDATE committing its own
-                              BYPASS bit. The update edge swept from 1 clock after
-                              to 5 clocks before a sof, checked against the
-                              window.
+                              BYPASS bit. An update, a STATUS read and a
+                              FINE_GAIN read with ``cfg_req`` held 3 to 5 edges
+                              after ``cfg_ack``: each is performed once (STATUS
+                              reads BUSY without PENDING), and ``cfg_ack`` and
+                              ``cfg_rdata`` hold until ``cfg_req`` falls. The
+                              update edge swept from 1 clock after to 5 clocks
+                              before a sof, checked against the window.
 ``+test=pixel_reset``         Pixel reset in the middle of an output row, staging
                               written during it, an update in the first register
                               clock and a sof in the first pixel clock after the
@@ -124,7 +147,11 @@ Plusargs                      Checks
                               reset values. A write held through the reset and a
                               read raised in the first clock after it are
                               performed at the third or fourth edge after the
-                              release. A reset while ``cfg_ack`` is high.
+                              release. A reset while ``cfg_ack`` is high. With
+                              ``scan_mode`` at 1, a read held through a register
+                              reset is performed at the first edge after the
+                              release, and the next frame runs on the reset
+                              values.
 ``+test=reset_sweep +seed=1`` Pixel, register and both resets of exactly 160 ns,
 ``+test=reset_sweep +seed=2`` asserted at every pixel clock from 2 before to 17
                               after the edge E of an update, with a random phase

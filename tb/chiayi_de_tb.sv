@@ -36,6 +36,9 @@ module chiayi_de_tb;
   localparam int IMG_CASE_LAST = 22;
   localparam int IMG_REGISTER_A = 23;
   localparam int IMG_REGISTER_B = 24;
+  localparam int IMG_LOW_CONTRAST = 40;
+  localparam int IMG_A2_LIMITS = 41;
+  localparam int IMG_OFFSET_STEPS = 42;
 
   localparam int SET_RESET = 0;
   localparam int SET_WORKLOAD = 1;
@@ -81,6 +84,7 @@ module chiayi_de_tb;
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
   logic [7:0]  scan_out;
+  logic        scan_mode = 1'b0;
 
   chiayi_de dut (
     .pix_clk       (pix_clk),
@@ -104,7 +108,7 @@ module chiayi_de_tb;
     .cfg_ack       (cfg_ack),
     .cfg_rdata     (cfg_rdata),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -150,23 +154,23 @@ module chiayi_de_tb;
 
   // CASE DATA
 
-  logic [31:0] image_table [0:3*MAX_IMAGES+1];
+  logic [31:0] image_table [0:3*MAX_IMAGES+2];
   logic [31:0] set_table [0:4*MAX_SETS];
   logic [31:0] expected_index [0:MAX_IMAGES*MAX_SETS-1];
   logic [9:0]  pixels_in [0:(1<<16)-1];
   logic [9:0]  pixels_out [0:(1<<18)-1];
-  int image_count, random_first, set_count;
+  int image_count, random_first, random_end, set_count;
 
   function automatic int img_w(int img);
-    return int'(image_table[2 + 3*img]);
-  endfunction
-
-  function automatic int img_h(int img);
     return int'(image_table[3 + 3*img]);
   endfunction
 
+  function automatic int img_h(int img);
+    return int'(image_table[4 + 3*img]);
+  endfunction
+
   function automatic logic [9:0] img_pixel(int img, int y, int x);
-    return pixels_in[int'(image_table[4 + 3*img]) + y*img_w(img) + x];
+    return pixels_in[int'(image_table[5 + 3*img]) + y*img_w(img) + x];
   endfunction
 
   function automatic int set_field(int set, int field);
@@ -587,6 +591,33 @@ module chiayi_de_tb;
       fail($sformatf("cfg_ack fell %0d edges after the request", waited));
   endtask
 
+  // Access with cfg_req left high for some edges after cfg_ack rose. It must
+  // be performed once, and cfg_ack and cfg_rdata must hold until cfg_req falls.
+  task automatic reg_access_held(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                                 input int extra_edges, output logic [31:0] rdata);
+    @(negedge reg_clk);
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    @(negedge reg_clk);
+    if (cfg_ack !== 1'b1) fail($sformatf("held request to %h: no cfg_ack at the first edge", addr));
+    access_edge = reg_edge_time;
+    access_edge_count = reg_edges;
+    rdata = cfg_rdata;
+    repeat (extra_edges) begin
+      @(negedge reg_clk);
+      if (cfg_ack !== 1'b1) fail($sformatf("held request to %h: cfg_ack fell while cfg_req was high", addr));
+      if (cfg_rdata !== rdata)
+        fail($sformatf("held request to %h: cfg_rdata changed from %h to %h while cfg_ack was high",
+                       addr, rdata, cfg_rdata));
+    end
+    cfg_req = 1'b0;
+    reg_idle_inputs();
+    @(negedge reg_clk);
+    if (cfg_ack !== 1'b0) fail($sformatf("held request to %h: cfg_ack did not fall after cfg_req", addr));
+  endtask
+
   task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
     logic [31:0] unused;
     reg_access(1'b1, addr, data, unused);
@@ -803,6 +834,7 @@ module chiayi_de_tb;
 
   task automatic test_images();
     int sets[4] = '{SET_EPS1, SET_EPS1_STRONG, SET_EPS1_FLAT, SET_EPS1_LARGEST};
+    int designed[3] = '{IMG_LOW_CONTRAST, IMG_A2_LIMITS, IMG_OFFSET_STEPS};
     start_up(sets[0]);
     foreach (sets[s]) begin
       if (s != 0) update_set(sets[s]);
@@ -810,6 +842,18 @@ module chiayi_de_tb;
         send_frame(img, 32, sets[s]);
         pix_idle(4 * 32);
       end
+      foreach (designed[i]) begin
+        send_frame(designed[i], img_w(designed[i]) + 16, sets[s]);
+        pix_idle(4 * (img_w(designed[i]) + 16));
+      end
+    end
+
+    // a large EPS smooths across the saturated block and the impulse, and the
+    // base falls below 0 beside them
+    update_set(SET_MEDIUM_OFF);
+    for (int img = IMG_CASE_FIRST; img <= IMG_CASE_LAST; img++) begin
+      send_frame(img, 32, SET_MEDIUM_OFF);
+      pix_idle(4 * 32);
     end
     drain();
   endtask
@@ -980,8 +1024,25 @@ module chiayi_de_tb;
     pix_idle(4 * 28);
     drain();
 
+    // requests held high after cfg_ack: the update is performed once, so
+    // PENDING stays clear and one transfer carries the set
+    wait_not_busy();
+    write_staging(SET_EPS1_STRONG);
+    reg_access_held(1'b1, CONTROL, 32'(set_field(SET_EPS1_STRONG, 0)) | 32'h2, 5, data);
+    reg_access_held(1'b0, STATUS, 0, 4, data);
+    if (data !== 32'd1) fail($sformatf("STATUS %h after a held update, expected 1", data));
+    reg_access_held(1'b0, FINE_GAIN, 0, 3, data);
+    if (data !== 32'(set_field(SET_EPS1_STRONG, 2))) fail($sformatf("FINE_GAIN %h in a held read", data));
+    send_frame(IMG_REGISTER_B, 28, SET_EPS1_STRONG);
+    pix_idle(4 * 28);
+    reg_expect(STATUS, 0, "STATUS after the frame of a held update");
+    send_frame(IMG_REGISTER_A, 24, SET_EPS1_STRONG);
+    pix_idle(4 * 24);
+    reg_expect(STATUS, 0, "STATUS after a second frame");
+    drain();
+
     // update edge against sof, from 1 clock after to 5 clocks before
-    set_now = SET_PAIR_B;
+    set_now = SET_EPS1_STRONG;
     for (int i = 0; i < 19; i++) begin
       int next = (set_now == SET_PAIR_A) ? SET_PAIR_B : SET_PAIR_A;
       wait_not_busy();
@@ -1204,6 +1265,37 @@ module chiayi_de_tb;
     pix_idle(4 * 28);
     drain();
     expect_staging(SET_RESET, "staging after register reset");
+
+    // scan_mode bypasses the synchronizer, so a read held through the reset
+    // is performed at the first rising edge after the release
+    update_set(SET_PAIR_A);
+    send_frame(IMG_REGISTER_A, 24, SET_PAIR_A);
+    pix_idle(4 * 24);
+    scan_mode = 1'b1;
+    @(negedge reg_clk);
+    #(5.0);
+    assert_reg_reset();
+    cfg_req = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = ID;
+    #(RESET_NS);
+    @(negedge reg_clk);
+    #(5.0);
+    release_reg_reset();
+    reg_quiet = 1'b0;
+    @(negedge reg_clk);
+    if (cfg_ack !== 1'b1 || cfg_rdata !== ID_VALUE)
+      fail($sformatf("scan_mode: cfg_ack %b cfg_rdata %h at the first edge after the release", cfg_ack, cfg_rdata));
+    cfg_req = 1'b0;
+    reg_idle_inputs();
+    @(negedge reg_clk);
+    if (cfg_ack !== 1'b0) fail("scan_mode: cfg_ack stays high after the request fell");
+    scan_mode = 1'b0;
+    pix_idle_until(first_clock_at(reg_release_time + 400.0), 1'b0);
+    send_frame(IMG_REGISTER_B, 28, SET_RESET);
+    pix_idle(4 * 28);
+    drain();
+    expect_staging(SET_RESET, "staging after register reset in scan_mode");
   endtask
 
   // TEST: RESET SWEEP
@@ -1307,7 +1399,7 @@ module chiayi_de_tb;
     int skip = 1;                       // BUSY until the first sof takes the forced transfer
     start_up(live);
     for (int i = 0; i < 14; i++) begin
-      int img = rnd_range(random_first, image_count - 1);
+      int img = rnd_range(random_first, random_end - 1);
       int w = img_w(img);
       int period = w + 16 + (rnd() % 3 == 0 ? rnd_range(0, 200) : rnd_range(0, 12));
       int mode = skip ? 0 : rnd_range(0, 3);
@@ -1366,8 +1458,9 @@ module chiayi_de_tb;
     $readmemh("tests/cases/pixels_out.hex", pixels_out);
     image_count = int'(image_table[0]);
     random_first = int'(image_table[1]);
+    random_end = int'(image_table[2]);
     set_count = int'(set_table[0]);
-    if (image_count <= IMG_REGISTER_B || set_count <= SET_EPS1_LARGEST) begin
+    if (image_count <= IMG_OFFSET_STEPS || set_count <= SET_EPS1_LARGEST) begin
       fail("case files missing or short");
       finish_run();
     end

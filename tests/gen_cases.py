@@ -127,6 +127,59 @@ for i in range(14):                                                # 25 to 38
     maker = textured if i % 2 else uniform_noise
     image("random_%d" % i, maker(w, h, 100 + i))
 image("random_wide", textured(image_rng.randint(200, 400), 3, 120))  # 39
+RANDOM_END = len(IMAGES)
+
+
+# DESIGNED WINDOWS
+# Each 3 x 5 patch fixes the statistics of its centre pixel (row 1, column 2)
+# at e = 1, so patches set side by side in a three-row frame do not interact.
+# They were found by a search over random patches.
+
+A2_LIMIT_PATCHES = [
+    # saturated, v12 > 0
+    [[925, 927, 436, 436, 929], [435, 927, 927, 436, 436], [435, 927, 927, 436, 438]],
+    [[793, 796, 421, 421, 798], [418, 796, 796, 421, 422], [795, 796, 421, 421, 795]],
+    [[141, 5, 5, 142, 144], [3, 5, 142, 142, 6], [2, 5, 142, 142, 6]],
+    # saturated, v12 < 0
+    [[231, 281, 281, 232, 622], [233, 281, 281, 232, 622], [234, 281, 281, 232, 623]],
+    [[75, 98, 98, 72, 1008], [75, 98, 98, 98, 72], [1008, 72, 98, 98, 72]],
+    [[901, 738, 738, 901, 477], [903, 738, 738, 901, 476], [474, 901, 738, 738, 901]],
+    # not saturated, t = 512 with v12 < 0
+    [[57, 916, 342, 916, 57], [59, 916, 342, 916, 56], [58, 916, 342, 916, 57]],
+    # not saturated, t = 511 with v12 > 0
+    [[420, 189, 189, 420, 1010], [1011, 420, 189, 189, 422], [1010, 420, 189, 189, 421]],
+    [[559, 1012, 578, 578, 1013], [1015, 578, 578, 1012, 556], [1012, 578, 578, 1012, 556]],
+    [[542, 174, 665, 665, 174], [173, 665, 665, 174, 541], [171, 665, 665, 174, 544]],
+]
+
+# X RB + 2^29 lies less than 2^11 above a multiple of 2^30, the closest that
+# the offset b comes to a rounding step.
+OFFSET_STEP_PATCHES = [
+    [[531, 541, 545, 544, 543], [539, 545, 542, 544, 539], [532, 536, 542, 544, 531]],
+    [[314, 315, 314, 311, 312], [311, 311, 314, 313, 311], [311, 311, 311, 315, 313]],
+    [[13, 7, 12, 2, 15], [4, 15, 6, 11, 14], [3, 10, 3, 7, 1]],
+    [[2, 6, 10, 14, 6], [3, 10, 7, 9, 0], [3, 7, 6, 5, 1]],
+    [[4, 14, 11, 14, 0], [15, 14, 14, 11, 9], [4, 9, 7, 8, 14]],
+    [[12, 4, 3, 4, 10], [7, 2, 4, 5, 2], [3, 8, 6, 10, 12]],
+    [[9, 9, 7, 5, 5], [11, 4, 8, 3, 4], [6, 6, 3, 1, 8]],
+    [[13, 7, 6, 1, 4], [2, 5, 5, 11, 7], [5, 7, 4, 5, 7]],
+]
+
+
+def side_by_side(patches):
+    return [sum((patch[row] for patch in patches), []) for row in range(3)]
+
+
+# Noise of 4 to 16 levels on a flat field keeps det between 1 and a few
+# hundred at e = 1, where the reciprocal is normalized by the longest shifts.
+def low_contrast(w, h, seed):
+    rng = random.Random(seed)
+    return [[400 + rng.randrange(4 + 12 * x // w) for x in range(w)] for _ in range(h)]
+
+
+image("low_contrast", low_contrast(24, 6, 31))                    # 40
+image("a2_limits", side_by_side(A2_LIMIT_PATCHES))                 # 41
+image("offset_steps", side_by_side(OFFSET_STEP_PATCHES))           # 42
 
 
 def hexline(values, digits):
@@ -156,7 +209,7 @@ def main():
         index.append(hexline(offsets, 8))
 
     files = {
-        "images.hex": [hexline([len(IMAGES), RANDOM_FIRST], 8)] + header,
+        "images.hex": [hexline([len(IMAGES), RANDOM_FIRST, RANDOM_END], 8)] + header,
         "sets.hex": [hexline([len(SETS)], 8)] + [hexline(s, 8) for s in SETS],
         "expected_index.hex": index,
         "pixels_in.hex": pixels_in,
