@@ -564,3 +564,57 @@ Control          control        register port, staging, committed and held
 
 The top, ``chiayi_de``, holds the units and the wrappers ``sram_512x32``,
 ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+Floorplan
+~~~~~~~~~
+
+The block is flat. The die is a rectangle twice as wide as it is tall, and the
+core is sized so that the synthesized standard cells and the seven macros fill
+46% of it. This figure is taken before taps, scan, the clock tree and repair,
+which add several points later, and our own floorplan check measures it.
+
+=============================== =====================================
+Item                            Value
+=============================== =====================================
+standard cells after synthesis  62,650 cells, 0.391 mm2
+macros                          7 x 683.10 x 416.54 um = 1.992 mm2
+core at 46%                     5.18 mm2, 3232.88 x 1604.80 um
+core margin                     10.12 um (x), 10.88 um (y), on the row grid
+die                             3253.12 x 1626.56 um
+=============================== =====================================
+
+Data flows west to east along a spine between two rows of macros. The pixel
+input, the line store and the statistics sit at the west end, the regression
+in the middle, the coefficient store around CS4, and the reconstruction
+towards the east. The read port of each macro (``clk1``, ``addr1``,
+``dout1``) is on the edge of its LEF view that faces the spine: the north row
+is mirrored (MX) and the other macros are upright (R0).
+
+============ ====== ================= ==============
+Macro        Orient Lower left (um)   Row
+============ ====== ================= ==============
+LS0          MX     10.12, 1136.76    north
+LS1          MX     793.04, 1136.76   north
+CS0          MX     1776.06, 1136.76  north
+CS1          MX     2558.98, 1136.76  north
+CS4          R0     2170.28, 605.46   spine
+CS2          R0     1776.06, 74.16    south
+CS3          R0     2558.98, 74.16    south
+============ ====== ================= ==============
+
+* Four macros with gaps of 100, 300 and 100 um need 3232.4 um, which sets the
+  core width. The north row starts flush with the core's west edge, since a
+  channel narrower than 14 um would hold rows without taps.
+* Every macro top lies 0.8 um above a multiple of 6.9 um, where the macro's
+  edge pins route cleanly, and the south row leaves a 60 um channel to the
+  core edge for the write ports.
+* The narrow gaps are hard placement blockages. The 300 um gap between LS1 and
+  CS0 holds the control unit, with the register port pins on the north edge
+  above it, and a soft blockage 50 um deep keeps its mouth to the spine free.
+  The scan pins are on the south edge under the same x range.
+* ``pix_clk``, ``pix_rst_n`` and the pixel input are on the west edge and the
+  pixel output on the east edge, spread over the spine's height.
+* Signals use met1 to met4, so nothing is routed over a macro. The supply uses
+  met1 followpins, met4 straps outside the macros and met5 straps across the
+  die, joined to each macro's met4 supply pins. The block's supply pins are its
+  met5 straps.

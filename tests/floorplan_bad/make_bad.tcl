@@ -17,5 +17,7 @@ write_db $::env(BAD_DIR)/rotated.odb
 
 # Die no longer twice as wide as tall
 set die [$block getDieArea]
-$block setDieArea [odb::Rect_create [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 27200}]]
+set taller [odb::Rect]
+$taller init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 27200}]
+$block setDieArea $taller
 write_db $::env(BAD_DIR)/rotated_taller.odb

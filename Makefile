@@ -1,0 +1,64 @@
+DESIGN ?= chiayi_de
+NUM_THREADS ?= 8
+FLOW_SETUP ?= flow/$(DESIGN)/setup.tcl
+BUILD := build/$(DESIGN)
+ODB ?= $(BUILD)/place_global.odb
+
+export NUM_THREADS FLOW_SETUP
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+RTL := $(sort $(wildcard rtl/*.sv rtl/sky130/*.sv))
+FLOW_LIB := flow/lib.tcl flow/scan.tcl $(FLOW_SETUP) constraints/func.sdc
+
+SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/abc_delay.script $(FLOW_SETUP)
+FLOORPLAN_INPUTS := $(FLOW_LIB) flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pin_order.cfg
+PLACE_GLOBAL_INPUTS := $(FLOW_LIB) flow/place_global.tcl
+PLACE_INPUTS := $(FLOW_LIB) flow/place.tcl
+
+.PHONY: synth floorplan place_global place ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place_global: $(BUILD)/place_global.odb
+place: $(BUILD)/place.odb
+ci-flow: place_global
+
+# Each stage reruns when the content of its inputs or the tools change, not
+# their dates, since the build folder may come back older than the sources.
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(BUILD)
+	@{ yosys -V; openroad -version; md5sum $(INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.inputs: INPUTS = $(SYNTH_INPUTS)
+$(BUILD)/floorplan.inputs: INPUTS = $(FLOORPLAN_INPUTS)
+$(BUILD)/place_global.inputs: INPUTS = $(PLACE_GLOBAL_INPUTS)
+$(BUILD)/place.inputs: INPUTS = $(PLACE_INPUTS)
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	@grep -E "cells$$|Chip area" $(BUILD)/reports/synth_stat.txt | tail -2
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.inputs
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+
+$(BUILD)/place_global.odb: $(BUILD)/floorplan.odb $(BUILD)/place_global.inputs
+	$(OPENROAD) flow/place_global.tcl > $(BUILD)/place_global.log 2>&1 || { tail -20 $(BUILD)/place_global.log; exit 1; }
+
+$(BUILD)/place.odb: $(BUILD)/place_global.odb $(BUILD)/place.inputs
+	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+
+early: $(BUILD)/place_global.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place_global.odb
+
+check-floorplan: $(ODB)
+	CHECK_ODB=$(ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(BUILD)/place_global.odb
+	tests/floorplan_bad/run.sh $(BUILD)/place_global.odb
+
+picture: $(BUILD)/place.odb
+	PICTURE_ODB=$(BUILD)/place.odb PICTURE_PNG=runs/layout_placed.png openroad -python -exit scripts/layout_picture.py
+
+clean:
+	rm -rf $(BUILD)

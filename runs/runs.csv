@@ -1,0 +1,11 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+synth_mapping,2026-12-22,uncommitted,floorplan,-6.340,,,,,411688,49039,"radius 2, Yosys ABC script; worst data slack with ideal wires"
+synth_mapping,2026-12-22,uncommitted,floorplan,2.090,,,,,473057,77775,"radius 2, -noabc and own delay script; worst data slack with ideal wires"
+place_first,2026-12-22,uncommitted,place_global,-0.274,-0.659,0.052,0.099,,550196,81634,"radius 2, nine macros; early sdc failed on port budgets; detailed placement stopped on taps under blockages"
+place_radius1,2026-12-22,uncommitted,place_global,0.189,0.000,0.052,0.099,,458372,66626,"radius 1, seven macros, before mapped cells took unit names"
+place_radius1,2026-12-22,uncommitted,place,0.424,0.000,0.055,,,458372,66626,"radius 1, before mapped cells took unit names"
+place_radius1,2026-12-22,uncommitted,place_global,0.216,0.000,0.052,0.100,,457987,66530,"radius 1, mapped cells named by unit"
+place_radius1,2026-12-22,uncommitted,place,0.105,0.000,0.055,,,457987,66530,"radius 1, detailed placement 23 s"
+place_radius1,2026-12-22,uncommitted,global_route,-1.190,-22.670,,0,,457987,66530,"experiment on the place.odb above, adjustments 0.45/0.35/0.10/0.10, not part of the flow"
+place_radius1,2026-12-22,uncommitted,place_global,0.032,0.000,0.052,0.099,,457528,66483,"radius 1, same inputs rerun; early PARTIAL with 5 checks passed, check_floorplan all passed"
+place_radius1,2026-12-22,uncommitted,place,0.313,0.000,0.055,,,457528,66483,"radius 1, same inputs rerun; the database in build/chiayi_de"
