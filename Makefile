@@ -7,7 +7,7 @@ ODB ?= $(BUILD)/place_global.odb
 export NUM_THREADS FLOW_SETUP
 
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
-RTL := $(sort $(wildcard rtl/*.sv rtl/sky130/*.sv))
+RTL := $(sort $(wildcard rtl/*.sv rtl/sky130/*.sv rtl/ihp/*.sv))
 FLOW_LIB := flow/lib.tcl flow/scan.tcl $(FLOW_SETUP) constraints/func.sdc
 
 SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/abc_delay.script $(FLOW_SETUP)
@@ -15,7 +15,9 @@ FLOORPLAN_INPUTS := $(FLOW_LIB) flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl 
 PLACE_GLOBAL_INPUTS := $(FLOW_LIB) flow/place_global.tcl
 PLACE_INPUTS := $(FLOW_LIB) flow/place.tcl
 
-.PHONY: synth floorplan place_global place ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
+SIGNOFF_OUT := build/signoff
+
+.PHONY: test ci synth-ihp synth floorplan place_global place ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -59,6 +61,24 @@ check-floorplan-bad: $(BUILD)/place_global.odb
 
 picture: $(BUILD)/place.odb
 	PICTURE_ODB=$(BUILD)/place.odb PICTURE_PNG=runs/layout_placed.png openroad -python -exit scripts/layout_picture.py
+
+# CHECKS
+# The test command: model tests, then the sign-off command's function checks
+# on both kits. Each partial run gets its own folder, since a run empties it.
+test:
+	python3 -m pytest -q model
+	signoff run signoff/chiayi_de.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test_sky130
+	signoff run signoff/chiayi_de_ihp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/test_ihp
+
+ci: test
+	$(MAKE) ci-flow
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+
+# IHP reference, synthesized only
+synth-ihp:
+	$(MAKE) synth DESIGN=chiayi_de_ihp
 
 clean:
 	rm -rf $(BUILD)

@@ -65,7 +65,7 @@ setattr -mod -unset keep_hierarchy
 flatten
 delete {t:$scopeinfo}
 opt_clean -purge
-hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$port_buffer A X
 splitnets
 opt_clean -purge

@@ -15,6 +15,8 @@ set lib_typical $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+set tie_high [list $tie_cell HI]
+set tie_low [list $tie_cell LO]
 set port_buffer sky130_fd_sc_hd__buf_4
 
 # SRAM
