@@ -44,7 +44,7 @@ First review
        the previous frame reach the bypass select once D exceeds 44.
      - The parameter set travels with the frame's lines and each unit takes it
        at the line's first pixel.
-     - test=geometry
+     - test=borders
    * - DR-4
      - medium
      - At radius 1 the latency of 3 line times + D cannot hold.
@@ -56,7 +56,7 @@ First review
        period.
      - One line period throughout a frame is part of the supported geometry.
        The specification states what a change does.
-     - test=periods
+     - test=period
    * - DR-6
      - medium
      - An image and its negative give the same gains, so they cannot carry
@@ -97,7 +97,7 @@ First review
      - low
      - Word 0 of a line must be read before the first pixel's valid is seen.
      - Word 0 is read during the blanking before the line.
-     - test=workload, test=geometry (latency on the first line of each frame)
+     - test=workload, test=borders (latency on the first line of each frame)
    * - DR-12
      - not changed
      - The locked ceiling of 74,000 cells lets a netlist of three times the

@@ -176,3 +176,17 @@ Notes
 * The bench checks that data and markers are 0 from the first falling edge
   after a pixel reset is asserted, as stated for every clock in which
   ``pix_out_valid`` is low.
+
+Checks outside the bench
+------------------------
+
+The following checks need a clock tree or a layout and are not built yet.
+
+* SRAM capture order. On the routed design, at each corner, the clock of
+  every SRAM wrapper's capture register must arrive at least 0.2 ns before
+  the macro's ``clk1`` (Chiayi-DE detail enhancer: specification, Memories).
+  Timing analysis cannot show a miss, because the macro's Liberty view has no
+  arc from that edge, so a script of ours will compare the two arrivals.
+* Scan flush through every chain of the layout netlist.
+* A four-state simulation of the layout netlist after reset, in which no
+  control output is unknown.

@@ -35,3 +35,8 @@ pipeline registers. This is the main reason both counts are over the plan.
 After the switch, ``signoff run signoff/chiayi_de.toml --only
 lock,design,bench`` passed with 2926 clocks of latency, no spread and one
 pixel per clock.
+
+The flow then moved to a delay-oriented mapping (synth_mapping), because the
+default ABC script left the products 4 to 6 ns short at ss. At radius 1 that
+gives 62,650 cells. The radius was chosen on the first counts above and was
+not revisited, since the mapping raises both radii alike.

@@ -1,0 +1,108 @@
+# Chiayi-DE detail enhancer
+
+Chiayi-DE sharpens the luma of a machine-vision camera stream. It runs a
+guided filter with two guide channels (the luma and a 3-tap horizontal
+low-pass of it), boosts fine and medium detail with separate gains, and removes
+the part of the boost that opposes the local edge polarity, which suppresses
+halos. It takes one 10-bit pixel per clock at 79.2 MHz and gives one pixel per
+clock after a constant latency. This repository holds the block as ported from
+IHP SG13G2 to sky130 (sky130_fd_sc_hd with the kit's 1RW+1R 512x32 SRAM): RTL,
+testbench, reference model, constraints, our Tcl flow, sign-off configuration,
+documents and run records. The IHP build is a synthesized reference from the
+same sources.
+
+![Placed design](runs/layout_placed.png)
+
+*Placed design at the slow corner run place_radius1: seven SRAMs, cells
+coloured by unit (statistics green, regression orange, reconstruction white,
+control yellow in the register-port gap).*
+
+The block is **not signed off**. It has been taken through detailed placement;
+clock tree, routing, GDS, hand-off views and the full sign-off run are open.
+
+## Targets and results
+
+Figures come from the runs named, on the sources of commit e5c180e (later
+commits change no RTL, constraint or flow step). Timing before the clock
+tree uses ideal clocks and placement wire estimates.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Pixel clock at ss_100C_1v60, setup | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.313 ns worst slack, TNS 0, after detailed placement (estimate: SRAM arcs from a typical view) | place_radius1 |
+| Same, placement figure as a share of the period | within 5% (-0.63 ns) at this stage | met | place_radius1 |
+| Hold at ff_n40C_1v95 | 50 ps uncertainty | not measured (no clock tree yet) | |
+| Throughput | 1 pixel per clock | 1.000 | bench `+test=workload` |
+| Latency | (R+1) line times + D, D at most 48 | 2 x 1440 + 46 = 2926 clocks, spread 0 | bench `+test=workload` |
+| Window radius | 1 or 2, the one nearest 37,000 cells | 1 (40,336 cells against 46,043 at radius 2) | synth_radius |
+| Cells | 37,000 planned, 74,000 ceiling | 62,650 after synthesis for delay, 66,530 placed | synth_mapping, place_radius1 |
+| Utilization (cells and macros over the core, before taps) | 46% | 45.94% | place_radius1 |
+| Outline | rectangle, W = 2H | 3253.12 x 1626.56 um | place_radius1 |
+| Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | place_radius1 (check_floorplan) |
+| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4 in the flow settings; routing not done | place_radius1 |
+| IR drop | 3% per rail at 5 mW a macro | not measured | |
+| Bench on RTL, both kits | every run passes | 11 of 11 | signoff `--only lock,design,bench` |
+| Bench on synthesized netlists, both kits | every run, three random starts and all ones | passes | signoff `--only gatesim` (synthesized netlist items) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff `--only mutants` |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | signoff `--only coverage` |
+
+## Closed and open
+
+Closed:
+
+* Specification, interface and design review, reference model with its tests.
+* RTL of all six units at radius 1, with the SRAM and clock-gate wrappers of
+  both kits. The only source differences between kits are the wrapper files.
+* Self-checking testbench (eleven runs, 3.7 s together), passing on RTL and on
+  both kits' synthesized netlists.
+* Constraints for the func and shift modes, and the flow through detailed
+  placement with scan chains stitched. Early sign-off and our floorplan check
+  pass on the placed database.
+
+Open:
+
+* Clock tree, routing, GDS, the hand-off views (LEF, Liberty, netlist, SPEF,
+  SDC) and the full sign-off run in both modes at both corners.
+* An experimental global route of the placed design showed -1.19 ns in the
+  reconstruction's projection and quotient stages, so routed timing will need
+  those stages split.
+* The order of the SRAM capture clock against the macro's read clock (at
+  least 0.2 ns early) is stated in the specification but has no check yet,
+  since there is no clock tree.
+* The sky130 SRAM has a typical Liberty view only. Every figure that includes
+  a macro arc is an estimate.
+* signoff/pending lists the gate-level item that needs a layout netlist, on
+  both kits. The IHP reference has no layout by design.
+* The design is flat, so there is no flat-timing step across levels.
+
+## Using the repository
+
+Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS
+is signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
+Python 3 with pytest, and the sky130A and IHP SG13G2 kits under `$PDK_ROOT`.
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model tests, `signoff run --only lock,design,bench,mutants` on
+sky130 and `--only lock,design,bench` on the IHP reference, the flow through
+global placement, the early sign-off on the placed database, and our floorplan
+check with its failing examples. `make test` runs only the first part.
+
+Other targets: `make synth`, `make floorplan`, `make place_global`, `make
+place`, `make early`, `make check-floorplan`, `make synth-ihp`, `make picture`.
+`NUM_THREADS` sets the thread count (8 by default). Results go to `build/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | shared RTL, one module per file; `rtl/sky130/` and `rtl/ihp/` hold the kit wrappers |
+| `model/` | bit-exact reference model and its tests |
+| `tb/`, `tests/` | testbench, case generator and generated cases |
+| `constraints/` | one SDC per mode |
+| `flow/` | Tcl flow library and the block's setup, floorplan and pin order |
+| `signoff/` | sign-off configurations, locked limits, pending list |
+| `scripts/` | our own checks (floorplan, synthesized timing, layout picture) |
+| `doc/` | specification, interface, design review, verification, port record |
+| `runs/` | run table, run records and the layout picture |
