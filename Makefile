@@ -17,7 +17,10 @@ PLACE_INPUTS := $(FLOW_LIB) flow/place.tcl
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test ci synth-ihp synth floorplan place_global place ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
+four-state:
+	scripts/four_state.sh
+
+.PHONY: four-state test ci synth-ihp synth floorplan place_global place ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -67,6 +70,8 @@ picture: $(BUILD)/place.odb
 # on both kits. Each partial run gets its own folder, since a run empties it.
 test:
 	python3 -m pytest -q model
+	scripts/four_state.sh
+	tests/four_state/lost_reset.sh
 	signoff run signoff/chiayi_de.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test_sky130
 	signoff run signoff/chiayi_de_ihp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/test_ihp
 
