@@ -47,15 +47,17 @@ module reconstruct (
   logic               medium_negative;
   logic               medium_positive;
 
-  logic        [19:0] energy_1;
+  logic        [19:0] energy_1;        // stage 37
   logic signed [20:0] energy_2;
-  logic signed [28:0] projection;      // stage 38
+  logic signed [24:0] projection_low;  // stage 38
+  logic signed [24:0] projection_high;
   logic        [19:0] energy;
   logic signed [10:0] gradient_sum;
-  logic signed [20:0] combined [5];    // stages 38 to 42
+  logic signed [20:0] combined [6];    // stages 38 to 43
   logic               polarity_negative;
   logic               polarity_positive;
 
+  logic signed [28:0] projection;
   logic               remove;
   logic        [4:0]  leading_one;
   logic        [19:0] energy_normal;
@@ -64,11 +66,15 @@ module reconstruct (
   logic        [4:0]  exponent [2];    // stages 39 and 40
   logic signed [11:0] scale [3];       // stages 39 to 41
 
-  logic        [27:0] quotient_full;   // stage 40, without the 9 bits that every shift drops
+  logic        [22:0] quotient_low;    // stage 40
+  logic        [22:0] quotient_high;
+  logic        [36:0] quotient_full;
   logic        [18:0] quotient;        // stage 41
-  logic signed [20:0] correction;      // stage 42
+  logic signed [20:0] correction_low;  // stage 42
+  logic signed [14:0] correction_high;
+  logic signed [20:0] correction;      // stage 43
   logic signed [21:0] result_sum;
-  logic        [9:0]  result [2];      // stages 43 and 44
+  logic        [9:0]  result;          // stage 44
 
   // ARITHMETIC CLOCK
   clock_gate u_gate (
@@ -134,14 +140,16 @@ module reconstruct (
     boost_fine[1]   <= boost_fine[0];
     gradient_1[2]   <= gradient_1[1];
     gradient_2[2]   <= gradient_2[1];
+    energy_1        <= gradient_1[1] * gradient_1[1];
+    energy_2        <= gradient_2[1] * gradient_2[1];
   end
 
-  // PROJECTION, ENERGY AND BOOSTED PIXEL
-  assign energy_1 = gradient_1[2] * gradient_1[2];
-  assign energy_2 = gradient_2[2] * gradient_2[2];
-
+  // PROJECTION PARTIALS, ENERGY AND BOOSTED PIXEL
+  // The gradients split at bit 5, so that each partial is a 19 x 6 product
+  // and the full projection is summed in the next stage.
   always_ff @(posedge gated_clk) begin
-    projection        <= boost_fine[1] * signed'({1'b0, gradient_1[2]}) + boost_medium * gradient_2[2];
+    projection_low    <= boost_fine[1] * signed'({1'b0, gradient_1[2][4:0]}) + boost_medium * signed'({1'b0, gradient_2[2][4:0]});
+    projection_high   <= boost_fine[1] * signed'({1'b0, gradient_1[2][9:5]}) + boost_medium * signed'(gradient_2[2][9:5]);
     energy            <= energy_1 + 20'(energy_2);
     gradient_sum      <= signed'({1'b0, gradient_1[2]}) + 11'(gradient_2[2]);
     combined[0]       <= signed'({5'd0, p_delay[22], 6'd0}) + 21'(boost_fine[1]) + 21'(boost_medium) + 21'sd32;
@@ -149,7 +157,9 @@ module reconstruct (
     polarity_positive <= medium_positive;
   end
 
-  // POLARITY TEST AND NORMALIZATION
+  // PROJECTION, POLARITY TEST AND NORMALIZATION
+  assign projection = 29'(projection_low) + (29'(projection_high) << 5);
+
   assign remove = (energy != 20'd0) && ((projection < 0 && polarity_positive) || (projection > 0 && polarity_negative));
 
   always_comb begin
@@ -179,43 +189,53 @@ module reconstruct (
     combined[1] <= combined[0];
   end
 
-  // QUOTIENT
+  // QUOTIENT PARTIALS
   always_ff @(posedge gated_clk) begin
-    quotient_full <= 28'((37'(magnitude) * reciprocal) >> 9);
+    quotient_low  <= magnitude[13:0] * reciprocal;
+    quotient_high <= magnitude[27:14] * reciprocal;
     exponent[1]   <= exponent[0];
     scale[1]      <= scale[0];
     combined[2]   <= combined[1];
   end
 
+  // QUOTIENT
+  // The 9 bits that every shift drops are left out of the shift.
+  assign quotient_full = 37'(quotient_low) + (37'(quotient_high) << 14);
+
   always_ff @(posedge gated_clk) begin
-    quotient    <= 19'(quotient_full >> exponent[1]);
+    quotient    <= 19'(quotient_full[36:9] >> exponent[1]);
     scale[2]    <= scale[1];
     combined[3] <= combined[2];
   end
 
   // REMOVED COMPONENT
   always_ff @(posedge gated_clk) begin
-    correction  <= signed'({1'b0, quotient}) * scale[2];
-    combined[4] <= combined[3];
+    correction_low  <= signed'({1'b0, quotient}) * signed'({1'b0, scale[2][5:0]});
+    correction_high <= signed'({1'b0, quotient}) * signed'(scale[2][11:6]);
+    combined[4]     <= combined[3];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    correction  <= correction_low + (21'(correction_high) << 6);
+    combined[5] <= combined[4];
   end
 
   // RECOMBINE AND CLIP
-  assign result_sum = 22'(combined[4]) - 22'(correction);
+  assign result_sum = 22'(combined[5]) - 22'(correction);
 
   always_ff @(posedge gated_clk) begin
     if (result_sum[21]) begin
-      result[0] <= 10'd0;
+      result <= 10'd0;
     end else if (result_sum[20:16] != 5'd0) begin
-      result[0] <= 10'd1023;
+      result <= 10'd1023;
     end else begin
-      result[0] <= result_sum[15:6];
+      result <= result_sum[15:6];
     end
-    result[1] <= result[0];
   end
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    out_data <= line_bypass ? p_delay[29] : result[1];
+    out_data <= line_bypass ? p_delay[29] : result;
   end
 
 endmodule

@@ -184,7 +184,11 @@ proc scan_fanout {net} {
     if {$pin eq "SCD"} {
       lappend flops $inst
     } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm X] getNet]
+      # bufinv drives Y and is an inverter pair, the others drive X
+      set output NULL
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} { set output [$pin getNet] }
+      }
       if {$output ne "NULL"} {
         lassign [scan_fanout $output] more more_ports
         lappend flops {*}$more
@@ -202,6 +206,7 @@ check scan-chains {
     foreach inst [$block getInsts] {
       if {[string first "$prefix." [$inst getName]] != 0 || [$inst findITerm Q] eq "NULL"} continue
       set net [[$inst findITerm Q] getNet]
+      if {$net eq "NULL"} continue
       set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
       set loads [lsort -unique $loads]
       if {[llength $loads] == 1 && [string first "$prefix." [lindex $loads 0]] == 0} { lappend firsts [$inst getName] }
