@@ -83,7 +83,7 @@ ci: test
 
 # IHP reference, synthesized only
 synth-ihp:
-	$(MAKE) synth DESIGN=chiayi_de_ihp
+	$(MAKE) synth DESIGN=chiayi_de_ihp FLOW_SETUP=flow/chiayi_de_ihp/setup.tcl
 
 clean:
 	rm -rf $(BUILD)

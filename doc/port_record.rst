@@ -48,6 +48,8 @@ Instances         11 (7 SRAM read registers, statistics,     11
 Synthesis of each kit
 ---------------------
 
+Figures are from commit 2c1e283.
+
 Both kits are synthesized by ``flow/synth.tcl`` with their own setup file
 (``flow/chiayi_de/setup.tcl``, ``flow/chiayi_de_ihp/setup.tcl``), with the same
 settings: ``synth -booth -noabc``, then ABC with our delay script at the slow
@@ -60,10 +62,10 @@ from a typical-only view and are estimates.
 Figure                          sky130             IHP SG13G2
 =============================== ================== ==================
 slow corner                     ss_100C_1v60       slow_1p08V_125C
-cells (macros and gates in)     62,650             55,562
-standard-cell area              0.391 mm2          0.761 mm2
+cells (macros and gates in)     62,789             56,025
+standard-cell area              0.399 mm2          0.774 mm2
 macro area                      1.992 mm2          1.055 mm2
-worst setup slack, pix_clk      +3.56 ns           +4.64 ns
+worst setup slack, pix_clk      +4.26 ns           +5.16 ns
 worst setup slack, reg_clk      +35.63 ns          +37.29 ns
 =============================== ================== ==================
 
@@ -72,10 +74,10 @@ Cells by unit:
 ============== ========= ===========
 Unit           sky130    IHP SG13G2
 ============== ========= ===========
-regression     31,912    29,675
-reconstruct    13,759    11,047
-statistics     12,510    10,795
-coef_store     2,569     2,204
+regression     31,995    29,506
+reconstruct    13,963    11,704
+statistics     12,395    10,770
+coef_store     2,536     2,204
 control        1,428     1,357
 line_store     507       489
 top            32        31
@@ -83,8 +85,8 @@ top            32        31
 
 The reset network is a single unbuffered net in both netlists until
 placement repairs it, so its recovery paths are left out of the slack above.
-On sky130 the worst path is the reconstruction's fine-detail boost product and
-on IHP the projection product.
+On sky130 the worst path is the reconstruction's energy sum, and on IHP an
+SRAM capture register, whose input arc comes from the macro's slow view.
 
 Function on both kits
 ---------------------

@@ -576,9 +576,9 @@ which add several points later, and our own floorplan check measures it.
 =============================== =====================================
 Item                            Value
 =============================== =====================================
-standard cells after synthesis  62,650 cells, 0.391 mm2
+standard cells after synthesis  62,789 cells, 0.399 mm2
 macros                          7 x 683.10 x 416.54 um = 1.992 mm2
-core at 46%                     5.18 mm2, 3232.88 x 1604.80 um
+core                            5.19 mm2, 3232.88 x 1604.80 um (46.08%)
 core margin                     10.12 um (x), 10.88 um (y), on the row grid
 die                             3253.12 x 1626.56 um
 =============================== =====================================

@@ -10,5 +10,5 @@ place_radius1,2026-12-22,uncommitted,global_route,-1.190,-22.670,,0,,457987,6653
 place_radius1,2026-12-22,uncommitted,place_global,0.032,0.000,0.052,0.099,,457528,66483,"radius 1, same inputs rerun; early PARTIAL with 5 checks passed, check_floorplan all passed"
 place_radius1,2026-12-22,uncommitted,place,0.313,0.000,0.055,,,457528,66483,"radius 1, same inputs rerun; the database in build/chiayi_de"
 ci_clone,2026-12-22,ea1d804,place_global,0.240,0.000,,,,,,"fresh clone with an empty HOME through .ci/run: model tests, function checks on both kits with mutants, flow, early sign-off and floorplan checks all passed"
-place_reconstruct_split,2026-12-22,this commit,place_global,0.828,0.000,0.052,,,468382,66809,"reconstruction products split over two stages"
-place_reconstruct_split,2026-12-22,this commit,place,0.556,0.000,0.055,,,468382,66809,"reconstruction products split over two stages; worst unit line_store"
+place_reconstruct_split,2026-12-22,2c1e283,place_global,0.828,0.000,0.052,,,468382,66809,"reconstruction products split over two stages"
+place_reconstruct_split,2026-12-22,2c1e283,place,0.556,0.000,0.055,,,468382,66809,"reconstruction products split over two stages; worst unit line_store"

@@ -13,8 +13,7 @@ same sources.
 
 ![Placed design](runs/layout_placed.png)
 
-*Placed design at the slow corner run place_radius1: seven SRAMs, cells
-coloured by unit (statistics green, regression orange, reconstruction white,
+*Placed design of run place_radius1: seven SRAMs, cells coloured by unit (statistics green, regression orange, reconstruction white,
 control yellow in the register-port gap).*
 
 The block is **not signed off**. It has been taken through detailed placement;
@@ -22,20 +21,21 @@ clock tree, routing, GDS, hand-off views and the full sign-off run are open.
 
 ## Targets and results
 
-Figures come from the runs named, on the sources of commit e5c180e (later
-commits change no RTL, constraint or flow step). Timing before the clock
+Figures come from the runs named. Placement and synthesis figures are from
+commit 2c1e283, the others from commit ea1d804, whose RTL differs only in the
+reconstruction's pipeline registers. Timing before the clock
 tree uses ideal clocks and placement wire estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Pixel clock at ss_100C_1v60, setup | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.313 ns worst slack, TNS 0, after detailed placement (estimate: SRAM arcs from a typical view) | place_radius1 |
-| Same, placement figure as a share of the period | within 5% (-0.63 ns) at this stage | met | place_radius1 |
+| Pixel clock at ss_100C_1v60, setup | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.556 ns worst slack, TNS 0, after detailed placement (estimate: SRAM arcs from a typical view) | place_reconstruct_split |
+| Same, placement figure as a share of the period | within 5% (-0.63 ns) at this stage | met | place_reconstruct_split |
 | Hold at ff_n40C_1v95 | 50 ps uncertainty | not measured (no clock tree yet) | |
 | Throughput | 1 pixel per clock | 1.000 | bench `+test=workload` |
 | Latency | (R+1) line times + D, D at most 48 | 2 x 1440 + 46 = 2926 clocks, spread 0 | bench `+test=workload` |
 | Window radius | 1 or 2, the one nearest 37,000 cells | 1 (40,336 cells against 46,043 at radius 2) | synth_radius |
-| Cells | 37,000 planned, 74,000 ceiling | 62,650 after synthesis for delay, 66,530 placed | synth_mapping, place_radius1 |
-| Utilization (cells and macros over the core, before taps) | 46% | 45.94% | place_radius1 |
+| Cells | 37,000 planned, 74,000 ceiling | 62,789 after synthesis for delay, 66,809 placed | synth_mapping, place_reconstruct_split |
+| Utilization (cells and macros over the core, before taps) | 46% | 46.08% | place_reconstruct_split |
 | Outline | rectangle, W = 2H | 3253.12 x 1626.56 um | place_radius1 |
 | Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | place_radius1 (check_floorplan) |
 | Layers | signals met1 to met4, supply met4 and met5 | met1 to met4 in the flow settings; routing not done | place_radius1 |
@@ -62,9 +62,10 @@ Open:
 
 * Clock tree, routing, GDS, the hand-off views (LEF, Liberty, netlist, SPEF,
   SDC) and the full sign-off run in both modes at both corners.
-* An experimental global route of the placed design showed -1.19 ns in the
-  reconstruction's projection and quotient stages, so routed timing will need
-  those stages split.
+* An experimental global route of the earlier placement showed -1.19 ns in
+  the reconstruction. Its products are now split over two stages, which
+  gained 0.23 ns at placement, but no global route has been run since, and
+  the deepest partial product may still miss once routed.
 * The order of the SRAM capture clock against the macro's read clock (at
   least 0.2 ns early) is stated in the specification but has no check yet,
   since there is no clock tree.
