@@ -14,18 +14,22 @@ SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/abc_delay.script $(FLOW_SETUP)
 FLOORPLAN_INPUTS := $(FLOW_LIB) flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pin_order.cfg
 PLACE_GLOBAL_INPUTS := $(FLOW_LIB) flow/place_global.tcl
 PLACE_INPUTS := $(FLOW_LIB) flow/place.tcl
+CTS_INPUTS := $(FLOW_LIB) flow/cts.tcl flow/$(DESIGN)/clock.tcl scripts/capture_order.tcl
+ROUTE_GLOBAL_INPUTS := $(FLOW_LIB) flow/route_global.tcl flow/$(DESIGN)/clock.tcl scripts/capture_order.tcl
 
 SIGNOFF_OUT := build/signoff
 
 four-state:
 	scripts/four_state.sh
 
-.PHONY: four-state test ci synth-ihp synth floorplan place_global place ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: four-state test ci synth-ihp synth floorplan place_global place cts route_global capture-order ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place_global: $(BUILD)/place_global.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route_global: $(BUILD)/route_global.odb
 ci-flow: place_global
 
 # Each stage reruns when the content of its inputs or the tools change, not
@@ -39,6 +43,8 @@ $(BUILD)/synth.inputs: INPUTS = $(SYNTH_INPUTS)
 $(BUILD)/floorplan.inputs: INPUTS = $(FLOORPLAN_INPUTS)
 $(BUILD)/place_global.inputs: INPUTS = $(PLACE_GLOBAL_INPUTS)
 $(BUILD)/place.inputs: INPUTS = $(PLACE_INPUTS)
+$(BUILD)/cts.inputs: INPUTS = $(CTS_INPUTS)
+$(BUILD)/route_global.inputs: INPUTS = $(ROUTE_GLOBAL_INPUTS)
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
@@ -53,11 +59,23 @@ $(BUILD)/place_global.odb: $(BUILD)/floorplan.odb $(BUILD)/place_global.inputs
 $(BUILD)/place.odb: $(BUILD)/place_global.odb $(BUILD)/place.inputs
 	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.inputs
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+
+$(BUILD)/route_global.odb: $(BUILD)/cts.odb $(BUILD)/route_global.inputs
+	$(OPENROAD) flow/route_global.tcl > $(BUILD)/route_global.log 2>&1 || { tail -20 $(BUILD)/route_global.log; exit 1; }
+
 early: $(BUILD)/place_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place_global.odb
 
 check-floorplan: $(ODB)
 	CHECK_ODB=$(ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# SRAM capture order on a database with a clock tree. It has no prerequisite,
+# so that checking a database never rebuilds the stages ahead of it.
+TREE_ODB ?= $(BUILD)/cts.odb
+capture-order:
+	CHECK_ODB=$(TREE_ODB) $(OPENROAD) scripts/capture_order.tcl
 
 check-floorplan-bad: $(BUILD)/place_global.odb
 	tests/floorplan_bad/run.sh $(BUILD)/place_global.odb

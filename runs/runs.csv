@@ -9,3 +9,5 @@ place_radius1,2026-12-22,uncommitted,place,0.105,0.000,0.055,,,457987,66530,"rad
 place_radius1,2026-12-22,uncommitted,global_route,-1.190,-22.670,,0,,457987,66530,"experiment on the place.odb above, adjustments 0.45/0.35/0.10/0.10, not part of the flow"
 place_radius1,2026-12-22,uncommitted,place_global,0.032,0.000,0.052,0.099,,457528,66483,"radius 1, same inputs rerun; early PARTIAL with 5 checks passed, check_floorplan all passed"
 place_radius1,2026-12-22,uncommitted,place,0.313,0.000,0.055,,,457528,66483,"radius 1, same inputs rerun; the database in build/chiayi_de"
+cts_route_global,2026-12-22,uncommitted,cts,0.096,0.000,0.028,,,483282,68010,"propagated clocks, placement parasitics; clk1 behind three delay cells a macro, capture order passed; 473 hold buffers"
+cts_route_global,2026-12-22,uncommitted,route_global,-0.148,-0.466,0.050,0,,491982,71122,"global-route parasitics after repair, -0.94 before; 5 antenna nets left on SRAM inputs; capture order passed"

@@ -1,0 +1,97 @@
+source $::env(FLOW_SETUP)
+source flow/lib.tcl
+source flow/$design/clock.tcl
+source scripts/capture_order.tcl
+set_thread_count $::env(NUM_THREADS)
+set start [clock seconds]
+file mkdir $report_dir
+load_stage place
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM READ CLOCKS OFF THE TREE
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  [$inst findITerm $sram_read_clock_pin] disconnect
+}
+
+# CLOCK TREE
+# No non-default rules on the tree, since they stop global routing during
+# repair (GRT-0183) and timing repair after the tree (ODB-0445).
+set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
+  -sink_clustering_max_diameter $cts_sink_cluster_diameter \
+  -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM READ CLOCKS BEHIND DELAY CELLS
+set lead_needed [expr {$capture_lead_ns + $capture_guard_ns}]
+foreach macro $macros {
+  set name [$macro getName]
+  set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
+  set gate [$block findInst $wrapper.$capture_gate_cell]
+  set read_clock [$macro findITerm $sram_read_clock_pin]
+  # The timer must see the odb edit before the buffer goes in (EST-0104)
+  $read_clock connect [[$gate findITerm CLK] getNet]
+  estimate_parasitics -placement
+  set box [$read_clock getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set registers [capture_registers $gate]
+  set pin [get_pins $name/$sram_read_clock_pin]
+  for {set stage 1} {$stage <= $capture_max_stages} {incr stage} {
+    insert_buffer -buffer_cell $capture_delay_cell -load_pins $pin -location $location \
+      -buffer_name ${wrapper}.read_clock_delay_$stage -net_name ${wrapper}.read_clock_$stage
+    set worst 1e9
+    foreach scene {slow fast} {
+      set clk1 [check_clock_ns [get_pins $name/addr1\[0\]] max $scene]
+      foreach register $registers {
+        set arrival [check_clock_ns [get_pins [$register getName]/D] min $scene]
+        set worst [expr {min($worst, $clk1 - $arrival)}]
+      }
+    }
+    puts "capture order: $name stage $stage lead [format %.3f $worst] ns"
+    if {$worst >= $lead_needed} break
+  }
+}
+
+# PORT BUDGETS FROM THE TREE
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+file delete $report_dir/cts_pre_repair.slack.rpt
+foreach scene {slow fast} {
+  report_checks -path_delay min_max -scenes $scene -format slack_only >> $report_dir/cts_pre_repair.slack.rpt
+}
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ns
+
+# DETAILED PLACEMENT
+set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage cts
+report_stage cts
+record_stage cts [expr {[clock seconds] - $start}]
+
+# CLOCK REPORTS
+set file $report_dir/cts.clock.rpt
+file delete $file
+foreach scene {slow fast} {
+  report_checks -path_delay min_max -scenes $scene -format slack_only >> $file
+  report_clock_skew -scenes $scene >> $file
+  report_clock_latency -scenes $scene >> $file
+}
+if {[check_capture_order $report_dir/cts.capture_order.rpt]} {
+  puts "capture order broken, see $report_dir/cts.capture_order.rpt"
+  exit 1
+}
