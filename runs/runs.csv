@@ -12,3 +12,5 @@ place_radius1,2026-12-22,uncommitted,place,0.313,0.000,0.055,,,457528,66483,"rad
 ci_clone,2026-12-22,ea1d804,place_global,0.240,0.000,,,,,,"fresh clone with an empty HOME through .ci/run: model tests, function checks on both kits with mutants, flow, early sign-off and floorplan checks all passed"
 place_reconstruct_split,2026-12-22,2c1e283,place_global,0.828,0.000,0.052,,,468382,66809,"reconstruction products split over two stages"
 place_reconstruct_split,2026-12-22,2c1e283,place,0.556,0.000,0.055,,,468382,66809,"reconstruction products split over two stages; worst unit line_store"
+cts_route_global,2026-12-22,e5c180e,cts,0.096,0.000,0.028,,,483282,68010,"propagated clocks, placement parasitics; clk1 behind three delay cells a macro, capture order passed; 473 hold buffers"
+cts_route_global,2026-12-22,e5c180e,route_global,-0.148,-0.466,0.050,0,,491982,71122,"global-route parasitics after repair, -0.94 before; 5 antenna nets left on SRAM inputs; capture order passed"
