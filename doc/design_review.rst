@@ -132,7 +132,8 @@ Second review
        clock loses the data with a positive hold slack.
      - The capture clock must arrive at least 0.2 ns before the macro's read
        clock at every corner, checked by our own script on the routed design.
-     - not built yet (clock tree and routing)
+     - capture_order at the clock tree and global route (seen to fail with
+       clk1 on the tree); the routed design is not built yet
    * - SR-3
      - medium
      - A register reset alone changes the live pixel-domain parameters at an

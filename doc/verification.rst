@@ -180,13 +180,16 @@ Notes
 Checks outside the bench
 ------------------------
 
-The following checks need a clock tree or a layout and are not built yet.
+The following checks need a clock tree or a layout.
 
-* SRAM capture order. On the routed design, at each corner, the clock of
-  every SRAM wrapper's capture register must arrive at least 0.2 ns before
-  the macro's ``clk1`` (Chiayi-DE detail enhancer: specification, Memories).
-  Timing analysis cannot show a miss, because the macro's Liberty view has no
-  arc from that edge, so a script of ours will compare the two arrivals.
-* Scan flush through every chain of the layout netlist.
+* SRAM capture order. At each corner, the clock of every SRAM wrapper's
+  capture register must arrive at least 0.2 ns before the macro's ``clk1``
+  (Chiayi-DE detail enhancer: specification, Memories). Timing analysis cannot
+  show a miss, because the macro's Liberty view has no arc from that edge, so
+  ``scripts/capture_order.tcl`` compares the two arrivals. It runs at the
+  clock tree and global route and was seen to fail with ``clk1`` left on the
+  tree. It has not yet run on a routed design.
+* Scan flush through every chain of the layout netlist (not built yet).
 * A four-state simulation of the layout netlist after reset, in which no
-  control output is unknown.
+  control output is unknown. The same check runs on the RTL now
+  (``scripts/four_state.sh``).

@@ -16,8 +16,9 @@ same sources.
 *Placed design of run place_radius1: seven SRAMs, cells coloured by unit (statistics green, regression orange, reconstruction white,
 control yellow in the register-port gap).*
 
-The block is **not signed off**. It has been taken through detailed placement;
-clock tree, routing, GDS, hand-off views and the full sign-off run are open.
+The block is **not signed off**. It has been taken through the clock tree and
+global routing; detailed routing, GDS, hand-off views and the full sign-off
+run are open.
 
 ## Targets and results
 
@@ -30,7 +31,9 @@ tree uses ideal clocks and placement wire estimates.
 |---|---|---|---|
 | Pixel clock at ss_100C_1v60, setup | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.556 ns worst slack, TNS 0, after detailed placement (estimate: SRAM arcs from a typical view) | place_reconstruct_split |
 | Same, placement figure as a share of the period | within 5% (-0.63 ns) at this stage | met | place_reconstruct_split |
-| Hold at ff_n40C_1v95 | 50 ps uncertainty | not measured (no clock tree yet) | |
+| Hold at ff_n40C_1v95 | 50 ps uncertainty | +0.05 ns after global route, +0.028 ns after the tree (before the reconstruction split) | cts_route_global |
+| Setup at ss with global-route parasitics | as above | -0.148 ns, TNS -0.466 ns, in the reconstruction (before the split) | cts_route_global |
+| SRAM capture clock ahead of the macro's read clock | 0.2 ns at every corner | 0.36 ns at ff, 1.00 ns at ss | cts_route_global |
 | Throughput | 1 pixel per clock | 1.000 | bench `+test=workload` |
 | Latency | (R+1) line times + D, D at most 48 | 2 x 1440 + 46 = 2926 clocks, spread 0 | bench `+test=workload` |
 | Window radius | 1 or 2, the one nearest 37,000 cells | 1 (40,336 cells against 46,043 at radius 2) | synth_radius |
@@ -38,7 +41,7 @@ tree uses ideal clocks and placement wire estimates.
 | Utilization (cells and macros over the core, before taps) | 46% | 46.08% | place_reconstruct_split |
 | Outline | rectangle, W = 2H | 3253.12 x 1626.56 um | place_radius1 |
 | Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | place_radius1 (check_floorplan) |
-| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4 in the flow settings; routing not done | place_radius1 |
+| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4 in global routing, no overflow | cts_route_global |
 | IR drop | 3% per rail at 5 mW a macro | not measured | |
 | Bench on RTL, both kits | every run passes | 11 of 11 | signoff `--only lock,design,bench` |
 | Bench on synthesized netlists, both kits | every run, three random starts and all ones | passes | signoff `--only gatesim` (synthesized netlist items) |
@@ -60,15 +63,15 @@ Closed:
 
 Open:
 
-* Clock tree, routing, GDS, the hand-off views (LEF, Liberty, netlist, SPEF,
+* Detailed routing, GDS, the hand-off views (LEF, Liberty, netlist, SPEF,
   SDC) and the full sign-off run in both modes at both corners.
 * An experimental global route of the earlier placement showed -1.19 ns in
   the reconstruction. Its products are now split over two stages, which
   gained 0.23 ns at placement, but no global route has been run since, and
   the deepest partial product may still miss once routed.
-* The order of the SRAM capture clock against the macro's read clock (at
-  least 0.2 ns early) is stated in the specification but has no check yet,
-  since there is no clock tree.
+* The clock tree and global route were run on the placement from before the
+  reconstruction split, and must be run again on the current RTL. Five antenna
+  violations remain on SRAM inputs after global route.
 * The sky130 SRAM has a typical Liberty view only. Every figure that includes
   a macro arc is an estimate.
 * signoff/pending lists the gate-level item that needs a layout netlist, on
@@ -91,7 +94,8 @@ global placement, the early sign-off on the placed database, and our floorplan
 check with its failing examples. `make test` runs only the first part.
 
 Other targets: `make synth`, `make floorplan`, `make place_global`, `make
-place`, `make early`, `make check-floorplan`, `make synth-ihp`, `make picture`.
+place`, `make cts`, `make route_global`, `make capture-order`, `make early`,
+`make check-floorplan`, `make four-state`, `make synth-ihp`, `make picture`.
 `NUM_THREADS` sets the thread count (8 by default). Results go to `build/`.
 
 ## Layout of the repository
