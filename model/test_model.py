@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import chiayi_de_model as m  # noqa: E402
 
 
-# ------------------------------------------------------------------ helpers
+# ------------------------------------------------------------------ direct formulas
 
 def clamp(v, lo, hi):
     return max(lo, min(hi, v))
