@@ -16,13 +16,16 @@ PLACE_GLOBAL_INPUTS := $(FLOW_LIB) flow/place_global.tcl
 PLACE_INPUTS := $(FLOW_LIB) flow/place.tcl
 CTS_INPUTS := $(FLOW_LIB) flow/cts.tcl flow/$(DESIGN)/clock.tcl scripts/capture_order.tcl
 ROUTE_GLOBAL_INPUTS := $(FLOW_LIB) flow/route_global.tcl flow/$(DESIGN)/clock.tcl scripts/capture_order.tcl
+ROUTE_DETAIL_INPUTS := $(FLOW_LIB) flow/route_detail.tcl flow/$(DESIGN)/route.tcl
+ECO_INPUTS := $(FLOW_LIB) flow/eco.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/eco.tcl
+FINAL_INPUTS := $(FLOW_LIB) flow/final.tcl flow/$(DESIGN)/route.tcl
 
 SIGNOFF_OUT := build/signoff
 
 four-state:
 	scripts/four_state.sh
 
-.PHONY: four-state test ci synth-ihp synth floorplan place_global place cts route_global capture-order ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: four-state test ci synth-ihp synth floorplan place_global place cts route_global route_detail eco final capture-order clock-report clock-report-bad scan-flush scan-flush-bad ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -30,6 +33,9 @@ place_global: $(BUILD)/place_global.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route_global: $(BUILD)/route_global.odb
+route_detail: $(BUILD)/route_detail.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
 ci-flow: place_global
 
 # Each stage reruns when the content of its inputs or the tools change, not
@@ -45,6 +51,9 @@ $(BUILD)/place_global.inputs: INPUTS = $(PLACE_GLOBAL_INPUTS)
 $(BUILD)/place.inputs: INPUTS = $(PLACE_INPUTS)
 $(BUILD)/cts.inputs: INPUTS = $(CTS_INPUTS)
 $(BUILD)/route_global.inputs: INPUTS = $(ROUTE_GLOBAL_INPUTS)
+$(BUILD)/route_detail.inputs: INPUTS = $(ROUTE_DETAIL_INPUTS)
+$(BUILD)/eco.inputs: INPUTS = $(ECO_INPUTS)
+$(BUILD)/final.inputs: INPUTS = $(FINAL_INPUTS)
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
@@ -65,6 +74,15 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(BUILD)/cts.inputs
 $(BUILD)/route_global.odb: $(BUILD)/cts.odb $(BUILD)/route_global.inputs
 	$(OPENROAD) flow/route_global.tcl > $(BUILD)/route_global.log 2>&1 || { tail -20 $(BUILD)/route_global.log; exit 1; }
 
+$(BUILD)/route_detail.odb: $(BUILD)/route_global.odb $(BUILD)/route_detail.inputs
+	$(OPENROAD) flow/route_detail.tcl > $(BUILD)/route_detail.log 2>&1 || { tail -20 $(BUILD)/route_detail.log; exit 1; }
+
+$(BUILD)/eco.odb: $(BUILD)/route_detail.odb $(BUILD)/eco.inputs
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.inputs
+	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
+
 early: $(BUILD)/place_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place_global.odb
 
@@ -76,6 +94,24 @@ check-floorplan: $(ODB)
 TREE_ODB ?= $(BUILD)/cts.odb
 capture-order:
 	CHECK_ODB=$(TREE_ODB) $(OPENROAD) scripts/capture_order.tcl
+
+# Clock insertion and skew by group at both corners, on a database with a
+# clock tree. SPEF_SLOW and SPEF_FAST, given together, replace the estimates.
+SPEF_SLOW ?=
+SPEF_FAST ?=
+clock-report:
+	CHECK_ODB=$(TREE_ODB) CHECK_SPEF_SLOW=$(SPEF_SLOW) CHECK_SPEF_FAST=$(SPEF_FAST) $(OPENROAD) scripts/clock_report.tcl
+
+clock-report-bad:
+	tests/clock_report/bad_skew.sh $(TREE_ODB)
+
+# Shift through every scan chain of a netlist
+NETLIST ?= $(BUILD)/final.v
+scan-flush:
+	scripts/scan_flush.sh $(NETLIST) $(BUILD)/reports/scan_chains.txt $(BUILD)/scan_flush
+
+scan-flush-bad:
+	tests/scan_flush/broken_chain.sh $(NETLIST) $(BUILD)/reports/scan_chains.txt $(BUILD)/scan_flush_bad
 
 check-floorplan-bad: $(BUILD)/place_global.odb
 	tests/floorplan_bad/run.sh $(BUILD)/place_global.odb
@@ -90,7 +126,7 @@ test:
 	python3 -m pytest -q model
 	scripts/four_state.sh
 	tests/four_state/lost_reset.sh
-	signoff run signoff/chiayi_de.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test_sky130
+	signoff run signoff/chiayi_de.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test_sky130
 	signoff run signoff/chiayi_de_ihp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/test_ihp
 
 ci: test

@@ -266,7 +266,7 @@ Clocks and resets
 ======== ========== =================================================
 Clock    Period     Drives
 ======== ========== =================================================
-pix_clk  12.626 ns  the datapath, the nine SRAMs, the pixel side of
+pix_clk  12.626 ns  the datapath, the seven SRAMs, the pixel side of
                     the parameter transfer
 reg_clk  40 ns      the register port, staging and committed registers,
                     the register side of the parameter transfer
@@ -618,3 +618,59 @@ CS3          R0     2558.98, 74.16    south
   met1 followpins, met4 straps outside the macros and met5 straps across the
   die, joined to each macro's met4 supply pins. The block's supply pins are its
   met5 straps.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock enters through a root buffer (clkbuf_16) placed at its pin. The
+port's modelled driver (buf_2) cannot drive the wire to the middle of the die,
+and without the buffer the ``pix_clk`` port net had a 2.5 ns slew at ss.
+
+The ``pix_clk`` tree is built by the tree builder along the spine, with the
+clock gates of the units and SRAM wrappers as its first sinks and a tree of
+its own behind each gate. Clusters are up to 30 registers within 150 um,
+because the registers are spread thinly over the spine and smaller clusters
+left many registers on branch buffers, about 1 ns ahead of the rest at ss. The
+``reg_clk`` tree is small and sits with the control unit in the gap between
+LS1 and CS0.
+
+Each SRAM's write clock ``clk0`` is a sink of the tree. Its read clock
+``clk1`` is taken off the tree and driven from the leaf net of the wrapper's
+capture clock gate through clock delay cells (clkdlybuf4s50_2), so that the
+register that captures the read data is always clocked before ``clk1``. The
+delay cells are added until the capture register leads by at least 0.35 ns at
+both corners (0.2 ns required plus 0.15 ns for later placement and routing).
+
+Our clock report measures the trees at ss and ff and holds them to these
+targets:
+
+================================================= ==========
+Target                                            Limit
+================================================= ==========
+pixel input registers, spread of clock arrival    0.5 ns
+pixel output registers, spread of clock arrival   0.5 ns
+register port registers, spread of clock arrival  1.0 ns
+latest ``pix_clk`` register at ss                 6.0 ns
+SRAM capture register ahead of ``clk1``           0.2 ns
+================================================= ==========
+
+The port budgets count from the mean clock arrival at the registers, so a
+port register's own arrival moves its budget. A spread of 0.5 ns is 4% of the
+pixel clock period. The insertion limit is a guard against growth of the tree
+and leaves about 0.8 ns above the tree as built.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2c1e283, the last change to ``rtl/``. A later RTL
+change needs a reason from a report, a review or a failing test. The outline
+is frozen with it:
+
+=============================== =====================================
+Item                            Value
+=============================== =====================================
+die                             3253.12 x 1626.56 um (W = 2H)
+die area                        5,291,395 um2
+core                            3232.88 x 1604.80 um
+utilization as defined above    46.08% (synthesized cells and macros)
+=============================== =====================================

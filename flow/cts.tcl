@@ -29,6 +29,20 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK PORT BUFFERS
+# The port's modelled driver is a small buffer, which gave a 2.5 ns slew on the
+# wire to the tree's roots. Each clock therefore enters through a root buffer
+# placed at its pin, inside the core.
+set core [$block getCoreArea]
+foreach clock $cts_clocks {
+  set box [[$block findBTerm $clock] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $port_buffer_inset * $dbu), [$core xMax] - $port_buffer_inset * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $port_buffer_inset * $dbu), [$core yMax] - $port_buffer_inset * $dbu)}]
+  insert_buffer -net $clock -buffer_cell $cts_root_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${clock}_port_buffer -net_name ${clock}_root
+}
+estimate_parasitics -placement
+
 # SRAM READ CLOCKS BEHIND DELAY CELLS
 set lead_needed [expr {$capture_lead_ns + $capture_guard_ns}]
 foreach macro $macros {

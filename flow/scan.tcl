@@ -143,6 +143,29 @@ proc output_net {inst} {
   return $net
 }
 
+# The RTL ties each scan output low. Once the port has moved to its chain, the
+# tie cell and port buffer behind it drive nothing. They are removed, because
+# the netlist writer would otherwise short the old net, which keeps the port's
+# name, to the port.
+proc remove_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else return
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq "NULL"} return
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} return
+    lappend inputs $other
+  }
+  odb::dbInst_destroy $driver
+  foreach other $inputs { remove_unloaded $other }
+}
+
 # Chains by location after global placement: pix_clk flops in vertical strips
 # of equal count, reg_clk flops in one chain. Negative-edge flops go first in
 # their chain, and no chain ends on a synchronizer's first stage.
@@ -200,8 +223,10 @@ proc stitch_scan_chains {pix_chains synchronizer_file report} {
       set previous [output_net $inst]
     }
     set port [$block findBTerm "scan_out\[$index\]"]
+    set tied [$port getNet]
     $port disconnect
     $port connect $previous
+    remove_unloaded $tied
     puts $out [format "chain %d %s %d %s %s" $index $clock [llength $flops] \
       [[lindex $flops 0] getName] [[lindex $flops end] getName]]
     incr index

@@ -2,8 +2,12 @@
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_clocks {pix_clk reg_clk}
-set cts_sink_cluster_size 20
-set cts_sink_cluster_diameter 60
+# The registers are spread thinly over the spine, so clusters of 60 um held
+# few of them and left many hanging on branch buffers, 1 ns early at ss.
+# Clusters of 150 um take up to 30 registers behind one leaf buffer.
+set cts_sink_cluster_size 30
+set cts_sink_cluster_diameter 150
+set port_buffer_inset 5.0
 
 # SRAM READ CLOCK
 # Each macro's clk1 leaves the tree and is driven from its capture gate's leaf

@@ -1,0 +1,111 @@
+source $::env(FLOW_SETUP)
+source flow/lib.tcl
+source flow/$design/route.tcl
+source flow/$design/eco.tcl
+set_thread_count $::env(NUM_THREADS)
+set start [clock seconds]
+file mkdir $report_dir
+load_stage route_detail
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+# One extraction for each corner's RC rules, each read into its own corner
+proc extract_corners {} {
+  foreach corner {slow fast} rules [list $::rcx_rules_slow $::rcx_rules_fast] {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $::build_dir/eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build_dir/eco_$corner.spef
+  }
+}
+
+# Master, location and signal nets of every instance
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+    }
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $snapshot
+}
+
+proc slack_ns {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
+# EXTRACTED SLACK
+extract_corners
+set file $report_dir/eco.slack.rpt
+file delete $file
+foreach scene {slow fast} {
+  report_checks -path_delay min_max -scenes $scene -format slack_only >> $file
+}
+set setup [slack_ns max]
+set hold [slack_ns min]
+puts [format "eco round 0: setup %.3f ns, hold %.3f ns" $setup $hold]
+
+# REPAIR ROUNDS
+# Each round repairs with extracted parasitics, legalizes, and reroutes only
+# the nets whose pins were added, resized or moved.
+set route_args [list -output_drc $report_dir/eco.drc.rpt -verbose 1]
+set round 0
+while {($setup < 0 || $hold < 0) && $round < $eco_rounds} {
+  incr round
+  set before [placement_snapshot]
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin_ns
+  set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
+  detailed_placement
+  check_placement -verbose
+
+  set after [placement_snapshot]
+  set touched {}
+  dict for {name entry} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+    lappend touched {*}[lindex $entry 3]
+    if {[dict exists $before $name]} { lappend touched {*}[lindex [dict get $before $name] 3] }
+  }
+  dict for {name entry} $before {
+    if {![dict exists $after $name]} { lappend touched {*}[lindex $entry 3] }
+  }
+  set rerouted 0
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "eco round $round: [llength [lsort -unique $touched]] nets touched, $rerouted wires removed"
+  global_route -end_incremental
+  detailed_route {*}$route_args
+
+  set antenna_round 0
+  while {[check_antennas] > 0 && $antenna_round < $antenna_rounds} {
+    incr antenna_round
+    repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+    detailed_route {*}$route_args
+  }
+
+  extract_corners
+  set setup [slack_ns max]
+  set hold [slack_ns min]
+  puts [format "eco round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
+}
+check_antennas -report_file $report_dir/eco.antenna.rpt
+
+save_stage eco
+report_stage eco
+record_stage eco [expr {[clock seconds] - $start}]
