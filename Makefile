@@ -17,7 +17,7 @@ PLACE_INPUTS := $(FLOW_LIB) flow/place.tcl
 CTS_INPUTS := $(FLOW_LIB) flow/cts.tcl flow/$(DESIGN)/clock.tcl scripts/capture_order.tcl
 ROUTE_GLOBAL_INPUTS := $(FLOW_LIB) flow/route_global.tcl flow/$(DESIGN)/clock.tcl scripts/capture_order.tcl
 ROUTE_DETAIL_INPUTS := $(FLOW_LIB) flow/route_detail.tcl flow/$(DESIGN)/route.tcl
-ECO_INPUTS := $(FLOW_LIB) flow/eco.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/eco.tcl
+ECO_INPUTS := $(FLOW_LIB) flow/eco.tcl flow/extract.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/eco.tcl
 FINAL_INPUTS := $(FLOW_LIB) flow/final.tcl flow/$(DESIGN)/route.tcl
 
 SIGNOFF_OUT := build/signoff
@@ -25,7 +25,7 @@ SIGNOFF_OUT := build/signoff
 four-state:
 	scripts/four_state.sh
 
-.PHONY: four-state test ci synth-ihp synth floorplan place_global place cts route_global route_detail eco final capture-order clock-report clock-report-bad scan-flush scan-flush-bad ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: four-state test ci synth-ihp synth floorplan place_global place cts route_global route_detail eco final gds views signoff capture-order clock-report clock-report-bad scan-flush scan-flush-bad ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -83,6 +83,32 @@ $(BUILD)/eco.odb: $(BUILD)/route_detail.odb $(BUILD)/eco.inputs
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.inputs
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
 
+# HAND-OFF VIEWS
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_INPUTS := $(FLOW_LIB) flow/views.tcl flow/$(DESIGN)/pin_order.cfg
+VIEW_LIBERTY_INPUTS := $(FLOW_LIB) flow/view_liberty.tcl
+GDS_INPUTS := scripts/stream_gds.py /opt/orfs/flow/platforms/sky130hd/sky130hd.lyt
+
+gds: $(BUILD)/final.gds
+views: $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+
+$(BUILD)/views.inputs: INPUTS = $(VIEWS_INPUTS)
+$(BUILD)/view_liberty.inputs: INPUTS = $(VIEW_LIBERTY_INPUTS)
+$(BUILD)/gds.inputs: INPUTS = $(GDS_INPUTS)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.inputs
+	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+
+# The abstract, netlist, SDC, SPEF copies and pin order come out together
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb $(BUILD)/views.inputs
+	$(OPENROAD) flow/views.tcl > $(BUILD)/views.log 2>&1 || { tail -20 $(BUILD)/views.log; exit 1; }
+
+# One session for each corner, since a session with two corners gives the
+# fast model the slow clock-to-output
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/view_liberty.inputs
+	VIEW_CORNER=$* $(OPENROAD) flow/view_liberty.tcl > $(BUILD)/view_liberty_$*.log 2>&1 || { tail -20 $(BUILD)/view_liberty_$*.log; exit 1; }
+
 early: $(BUILD)/place_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place_global.odb
 
@@ -134,6 +160,25 @@ ci: test
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+
+# SIGN-OFF
+# Every result from a clean checkout: the flow to GDS and the views, the IHP
+# reference netlist, the sign-off command on both kits, then our own checks on
+# the final database. Every step runs, and the target fails if any failed.
+FINAL_SPEF := SPEF_SLOW=$(BUILD)/final_slow.spef SPEF_FAST=$(BUILD)/final_fast.spef
+signoff:
+	$(MAKE) gds views
+	$(MAKE) synth-ihp
+	@status=0; \
+	signoff run signoff/chiayi_de.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/chiayi_de || status=1; \
+	signoff run signoff/chiayi_de_ihp.toml --only lock,design,bench,gatesim -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/chiayi_de_ihp || status=1; \
+	$(MAKE) scan-flush || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) check-floorplan ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) capture-order TREE_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) clock-report TREE_ODB=$(BUILD)/final.odb $(FINAL_SPEF) || status=1; \
+	echo "make signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above )"; \
+	exit $$status
 
 # IHP reference, synthesized only
 synth-ihp:

@@ -193,3 +193,87 @@ The following checks need a clock tree or a layout.
 * A four-state simulation of the layout netlist after reset, in which no
   control output is unknown. The same check runs on the RTL now
   (``scripts/four_state.sh``).
+
+Scan flush
+----------
+
+``scripts/scan_flush.sh NETLIST CHAINS_FILE OUT_DIR`` shifts a pseudo-random
+sequence through every scan chain of a gate-level netlist of ``chiayi_de`` and
+compares what comes out with what went in. It takes the chain list that the
+flow writes with the chains (``reports/scan_chains.txt``), which must come
+from the same run as the netlist. It is meant for ``build/chiayi_de/final.v``.
+
+The testbench ``scripts/scan_flush_tb.sv`` runs in Icarus on the kit's cell
+models, compiled with ``FUNCTIONAL`` and ``UNIT_DELAY=#1``, and on a stub of
+the SRAM macro whose outputs are unknown. ``USE_POWER_PINS`` is added when the
+netlist has power pins. The unit delay gives every flop 1 ns from clock to Q,
+while clock buffers, delay cells and clock gates switch in zero time. Without
+it, flops behind a longer branch of the clock tree take the new value of their
+neighbour, and four of the eight chains of a global-route netlist lost between
+1 and 21 bits.
+
+The block is held in shift mode for the whole run:
+
+============================ =================================================
+Signal                       Value
+============================ =================================================
+``scan_en``                  1 (also the test enable of the clock gates)
+``scan_mode``                1 (bypasses the reset synchronizers)
+``pix_rst_n``, ``reg_rst_n`` 1 (inactive)
+``pix_clk``, ``reg_clk``     40 ns period, one clock at a time
+``scan_in[i]``               sequence of chain i, changed 15 ns before the
+                             rising edge
+other inputs                 0
+============================ =================================================
+
+The pixel chains shift first with ``reg_clk`` stopped, then chain 7 with
+``pix_clk`` stopped, so a flop on the wrong clock breaks its chain. Each chain
+gets its own xorshift sequence, 100 bits longer than the longest chain on its
+clock. ``scan_out`` is sampled just before the inputs change, so a chain of N
+flops repeats its input exactly N clocks later, also when falling-edge flops
+lead the chain.
+
+A chain passes when every bit from bit N on is 0 or 1 and equals the bit sent
+N clocks earlier. The first flop in the list must also repeat ``scan_in`` one
+clock later, and the last flop must equal ``scan_out``, which shows that the
+list belongs to the netlist. A failing chain is reported with the delay at
+which its output does follow its input, or with the first mismatch if there
+is none. The run ends with one line per chain and a verdict:
+
+.. code-block:: text
+
+   chain 3 pix_clk expected 739 measured 739 PASS
+   chain 3 pix_clk expected 739 measured 737 FAIL
+   chain 0 pix_clk expected 739 first mismatch at bit 740 (sent 1, got x) FAIL
+   SCAN FLUSH PASS
+
+The script exits non-zero with ``SCAN FLUSH FAIL`` on any of the following:
+
+* a missing netlist or chain list, a line of the list that does not parse, or
+  a chain from 0 to 7 that is not listed
+* a first or last flop of the list that is not a scan flop of the netlist
+* a ``scan_out`` bit with more than one driver in the netlist
+* a compile error, a simulator crash or an early end of the simulation
+* a time-out (600 s to compile and 900 s to simulate, changed with
+  ``SCAN_FLUSH_COMPILE_LIMIT`` and ``SCAN_FLUSH_RUN_LIMIT``)
+* any chain that does not pass
+
+On the 70,000-cell global-route netlist a run takes about 75 s on one thread
+(13 s to compile, 60 s to simulate). ``tests/scan_flush/broken_chain.sh``
+swaps the scan inputs of the 10th and 12th flops of chain 3 in a copy of the
+netlist. Two flops then form a loop of their own, and the check must fail on
+chain 3 alone, two flops short, and pass on the untouched netlist. Both runs
+go in parallel and take about 80 s.
+
+The check is a shift test only. It does not cover capture, ATPG patterns or
+fault coverage, and it has no timing, so hold on the shift paths is left to
+timing analysis. The SRAM macros and the functional paths into the D pins are
+not exercised, and the clock gates are tested only with their test enable
+high.
+
+Note that the netlists written from the current databases fail on every chain.
+Synthesis drives each ``scan_out`` bit with a buffer from a tie cell, and the
+stitching moves the port to the chain but leaves that net with its old name
+``scan_out[i]``. ``write_verilog`` then connects the buffer to the port as a
+second driver. The passing runs were made on netlists in which these eight
+nets were renamed before writing.

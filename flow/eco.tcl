@@ -10,13 +10,12 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
-# One extraction for each corner's RC rules, each read into its own corner
-proc extract_corners {} {
-  foreach corner {slow fast} rules [list $::rcx_rules_slow $::rcx_rules_fast] {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $::build_dir/eco_$corner.spef
-  }
+# Extraction rewrites the wires, so it runs in a session of its own on the
+# saved database, and this session reads the parasitics back
+proc extract_corners {odb} {
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_PREFIX) $::build_dir/eco
+  exec openroad -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl >& $::build_dir/eco_extract.log
   foreach corner {slow fast} {
     read_spef -corner $corner $::build_dir/eco_$corner.spef
   }
@@ -41,7 +40,7 @@ proc slack_ns {side} {
 }
 
 # EXTRACTED SLACK
-extract_corners
+extract_corners $build_dir/route_detail.odb
 set file $report_dir/eco.slack.rpt
 file delete $file
 foreach scene {slow fast} {
@@ -99,7 +98,8 @@ while {($setup < 0 || $hold < 0) && $round < $eco_rounds} {
     detailed_route {*}$route_args
   }
 
-  extract_corners
+  save_stage eco_round_$round
+  extract_corners $build_dir/eco_round_$round.odb
   set setup [slack_ns max]
   set hold [slack_ns min]
   puts [format "eco round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]

@@ -8,26 +8,6 @@ load_stage eco
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# EXTRACTED TIMING
-# One extraction for each corner's RC rules, each read into its own corner
-foreach corner {slow fast} rules [list $rcx_rules_slow $rcx_rules_fast] {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $build_dir/final_$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final_$corner.spef
-}
-report_stage final
-record_stage final [expr {[clock seconds] - $start}]
-
-set file $report_dir/final.clock.rpt
-file delete $file
-foreach scene {slow fast} {
-  report_checks -path_delay min_max -scenes $scene -format slack_only >> $file
-  report_clock_skew -scenes $scene >> $file
-}
-
 # FILL
 # Fill cells carry only the supply rails, which the followpins already have
 filler_placement $fill_cells
@@ -37,3 +17,25 @@ global_connect
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/final.v
+
+# EXTRACTED TIMING
+# Extraction rewrites the wires it reads, so it follows the saved database.
+# The hand-off SPEF comes from the same extraction.
+foreach corner {slow fast} rules [list $rcx_rules_slow $rcx_rules_fast] {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $build_dir/final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
+report_stage final
+remove_fillers
+record_stage final [expr {[clock seconds] - $start}]
+
+set file $report_dir/final.clock.rpt
+file delete $file
+foreach scene {slow fast} {
+  report_checks -path_delay min_max -scenes $scene -format slack_only >> $file
+  report_clock_skew -scenes $scene >> $file
+}
