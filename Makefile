@@ -25,7 +25,7 @@ SIGNOFF_OUT := build/signoff
 four-state:
 	scripts/four_state.sh
 
-.PHONY: four-state test ci synth-ihp synth floorplan place_global place cts route_global route_detail eco final gds views signoff capture-order clock-report clock-report-bad scan-flush scan-flush-bad ci-flow early check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: four-state test ci synth-ihp synth floorplan place_global place cts route_global route_detail eco final gds views signoff capture-order clock-report clock-report-bad scan-flush scan-flush-bad ci-flow early check-floorplan check-floorplan-bad picture picture-routed clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -144,6 +144,9 @@ check-floorplan-bad: $(BUILD)/place_global.odb
 
 picture: $(BUILD)/place.odb
 	PICTURE_ODB=$(BUILD)/place.odb PICTURE_PNG=runs/layout_placed.png openroad -python -exit scripts/layout_picture.py
+
+picture-routed: $(BUILD)/final.odb
+	PICTURE_ODB=$(BUILD)/final.odb PICTURE_PNG=runs/layout_routed.png openroad -python -exit scripts/layout_picture.py
 
 # CHECKS
 # The test command: model tests, then the sign-off command's function checks

@@ -62,7 +62,7 @@ def fill(box, colour, stripes=False):
 area = {}
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or master.getType() == "CORE_WELLTAP":
+    if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
         continue
     box = inst.getBBox()
     x = int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale)

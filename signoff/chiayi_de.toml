@@ -1,5 +1,7 @@
 include = "signoff/chiayi_de.limits.toml"
 design = "designs/chiayi_de.json"
+# A flat run of 70,000 cells and seven macros outlasts the tools' default time-outs
+patience = 3
 
 [files]
 synth = "build/chiayi_de/synth.v"
@@ -71,6 +73,16 @@ scheme = "other"
 from = ["pix_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets inactive through the shift"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[23]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "no register has these bits and the identification value has them at 0, so they always read 0 as the interface document's register table states"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest writable field is the 16-bit regularization, so the upper half of the write data is ignored as the interface document's register table states"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
