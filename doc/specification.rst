@@ -674,3 +674,46 @@ die area                        5,291,395 um2
 core                            3232.88 x 1604.80 um
 utilization as defined above    46.08% (synthesized cells and macros)
 =============================== =====================================
+
+Hand-off views
+--------------
+
+The block is handed to the top as a hard block. ``make views`` writes every
+view from the final database and its extracted parasitics into
+``build/chiayi_de/handoff/``, and ``make gds`` streams the layout to
+``build/chiayi_de/final.gds``.
+
+========================================= =====================================================
+File                                      Contents
+========================================= =====================================================
+``chiayi_de.lef``                         abstract, 3253.12 x 1626.56 um, 125 signal pins on
+                                          met2 (north, south) and met3 (west, east), vccd1 and
+                                          vssd1 on the met5 straps, obstructions from the wells
+                                          to met4
+``chiayi_de_ss_100C_1v60.lib``,           timing models of the functional mode, one for each
+``chiayi_de_tt_025C_1v80.lib``,           corner
+``chiayi_de_ff_n40C_1v95.lib``
+``chiayi_de.v``                           netlist without taps and fill
+``chiayi_de_slow.spef``,                  parasitics from the kit's maximum, nominal and
+``chiayi_de_typical.spef``,               minimum extraction rules
+``chiayi_de_fast.spef``
+``chiayi_de.sdc``                         functional constraints as written by the timer
+``pin_order.cfg``                         pin sides and order
+========================================= =====================================================
+
+* The GDS keeps the kit's cells as instances under one top cell,
+  ``chiayi_de``. The stream stops if a cell has no layout, if a routed layer
+  is empty, or if the layout holds fewer vias than the DEF.
+* Each timing model is written in a session with only its own corner loaded.
+  With two corners loaded, the fast model took the slow corner's
+  clock-to-output (5.58 ns against 2.01 ns on the trial database).
+* The clock ports carry no driving cell in the models, because the model
+  writer counts it into every arc (0.63 ns at ff). They are given a 0.15 ns
+  transition instead. Data inputs keep the buf_2 driver of the port limits.
+* The SRAM has a typical view only, derated by 10%. Every arc through a macro
+  is an estimate, and each model says so in its comment attribute.
+* The SDC's port budgets are measured from the clock pin of the register
+  nearest the mean arrival (``-reference_pin``), so the receiving team needs
+  no script of ours to read it.
+* The abstract carries no antenna values. The top must protect the block's
+  inputs as it would a macro's.

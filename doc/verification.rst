@@ -188,11 +188,14 @@ The following checks need a clock tree or a layout.
   show a miss, because the macro's Liberty view has no arc from that edge, so
   ``scripts/capture_order.tcl`` compares the two arrivals. It runs at the
   clock tree and global route and was seen to fail with ``clk1`` left on the
-  tree. It has not yet run on a routed design.
-* Scan flush through every chain of the layout netlist (not built yet).
-* A four-state simulation of the layout netlist after reset, in which no
-  control output is unknown. The same check runs on the RTL now
-  (``scripts/four_state.sh``).
+  tree. On the final database (run route_final) it passed with leads of
+  0.36 ns or more at ff, with placement estimates of the wires.
+* Scan flush through every chain of the layout netlist (below).
+* Clock skew and insertion at the port registers, the units and the SRAM
+  pins (below).
+* A four-state simulation after reset, in which no control output is
+  unknown (``scripts/four_state.sh``). It runs on the RTL only. The layout
+  netlist has not been simulated in four states.
 
 Scan flush
 ----------
@@ -271,9 +274,65 @@ timing analysis. The SRAM macros and the functional paths into the D pins are
 not exercised, and the clock gates are tested only with their test enable
 high.
 
-Note that the netlists written from the current databases fail on every chain.
-Synthesis drives each ``scan_out`` bit with a buffer from a tie cell, and the
-stitching moves the port to the chain but leaves that net with its old name
-``scan_out[i]``. ``write_verilog`` then connects the buffer to the port as a
-second driver. The passing runs were made on netlists in which these eight
-nets were renamed before writing.
+The first netlists written from the layout failed on every chain, because
+each ``scan_out`` bit had two drivers. Synthesis drives the bit from a tie cell
+through a buffer, and the stitching moved the port to its chain but left that
+net with its old name ``scan_out[i]``, which ``write_verilog`` then joined to
+the port. The stitching now removes the tie cell and buffer. The netlist of
+the final database (run route_final) passed on every chain without an edit.
+
+Clock skew and insertion
+------------------------
+
+``scripts/clock_report.tcl`` measures the clock trees of a database
+(``make clock-report TREE_ODB=...``, with ``SPEF_SLOW`` and ``SPEF_FAST`` for
+extracted parasitics). At each corner the timer gives the arrival of the
+rising source edge at every register and SRAM clock pin, with propagated
+clocks and the functional constraints. We take the midpoint of the early and
+late arrival, so the 5% derates drop out as they do in the port budgets.
+Without SPEF files the parasitics are estimated from global routing, or from
+placement when the database has no routes, and the report names the source.
+
+Each group gets one line per corner with its count, the minimum, mean and
+maximum arrival, and the spread.
+
+===================== =========================================================
+Group                 Clock pins
+===================== =========================================================
+pix_clk, reg_clk      every register of the clock, macros excluded
+clock and unit        the same, split by the first level of the instance name
+pixel input           the first register after each ``pix_in_*`` input
+pixel output          the last register before each ``pix_out_*`` output
+register port         the first register after each ``cfg_*`` input and the
+                      last register before ``cfg_ack`` and ``cfg_rdata``
+sram clk0, sram clk1  the macros' write and read clocks, together and per macro
+sram capture          the read data capture registers, together and per macro
+===================== =========================================================
+
+The check fails when a group has no pins, when a clock pin has no propagated
+clock, when an input file is missing, and when a figure exceeds the limits in
+the specification (Clock trees). ``tests/clock_report/bad_skew.sh`` damages a
+copy of a tree in two ways (four clock delay cells ahead of the ``cfg_ack``
+register, and an open clock pin on the ``pix_out_valid`` register) and gives
+the script a missing SPEF file. The check failed on all three, with a register
+port spread of 3.49 ns at ss in the first, and passed on the untouched tree.
+
+Figures on the final database with extracted parasitics (run route_final), in
+ns, ss and ff:
+
+==================== =============== =============== ==========
+Group                ss, min to max  ff, min to max  spread ss
+==================== =============== =============== ==========
+pix_clk registers    3.60 to 4.91    1.36 to 1.84    1.31
+pixel input          4.47 to 4.79    1.69 to 1.80    0.31
+pixel output         4.71 to 4.78    1.74 to 1.78    0.07
+register port        1.25 to 1.32    0.48 to 0.51    0.07
+SRAM clk0            4.55 to 5.36    1.73 to 2.02    0.81
+SRAM clk1            5.98 to 6.62    2.23 to 2.48    0.65
+==================== =============== =============== ==========
+
+The pixel port registers sit in the ungated tree of the control unit and the
+line store and arrive 0.3 to 0.6 ns after the mean of all pix_clk registers at
+ss, because the regression's gated tree, with a third of the registers, is
+early.
+

@@ -14,3 +14,10 @@ place_reconstruct_split,2026-12-22,2c1e283,place_global,0.828,0.000,0.052,,,4683
 place_reconstruct_split,2026-12-22,2c1e283,place,0.556,0.000,0.055,,,468382,66809,"reconstruction products split over two stages; worst unit line_store"
 cts_route_global,2026-12-22,e5c180e,cts,0.096,0.000,0.028,,,483282,68010,"propagated clocks, placement parasitics; clk1 behind three delay cells a macro, capture order passed; 473 hold buffers"
 cts_route_global,2026-12-22,e5c180e,route_global,-0.148,-0.466,0.050,0,,491982,71122,"global-route parasitics after repair, -0.94 before; 5 antenna nets left on SRAM inputs; capture order passed"
+clock_tree_ports,2026-12-23,ece1a6e,route_global,0.006,0.000,0.051,0,,499939,70923,"root buffer at each clock pin, 60 um clusters; pix_clk insertion at ss down by 1.6 ns"
+clock_tree_ports,2026-12-23,ece1a6e,cts,0.756,0.000,0.037,,,482692,67593,"150 um clusters of 30; pix_clk spread at ss 1.33 ns (1.73 before)"
+route_detail_trial,2026-12-23,ece1a6e,route_detail,,,,,0,,71553,"earlier placement, four threads, 79 min; clean after six iterations and two antenna rounds"
+route_final,2026-12-23,c1ddb35,route_global,0.021,0.000,0.046,0,,489621,70259,"current RTL, scan outputs without dead ties"
+route_final,2026-12-23,c1ddb35,route_detail,,,,,0,,,"53 min on eight threads, three antenna rounds (49, 3, 1 nets)"
+route_final,2026-12-23,c1ddb35,eco,0.527,0.000,0.041,,0,490709,70667,"extracted parasitics; hold at ff -0.050 ns before one round of six hold buffers"
+route_final,2026-12-23,c1ddb35,final,0.527,0.000,0.041,,0,490709,70667,"our extraction (OpenRCX, kit max and min rules); cells without fill"
