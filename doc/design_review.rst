@@ -72,14 +72,16 @@ First review
        kit only.
      - The wrapper's read register is clocked only in the clock after a read,
        so both kits hold the word until the next read.
-     - every run, gate-level simulation from random starts, the IHP netlist run
+     - every run, gate-level simulation of the synthesized and layout
+       netlists from random starts, the IHP netlist run
    * - DR-8
      - medium
      - A check of 46% against the placed design reads 48% or more, since taps
        and scan come later.
      - 46% is defined as synthesized standard cells plus macros over the core,
        and our floorplan script measures exactly that.
-     - check_floorplan in CI, seen to fail on a wrong core size
+     - check_floorplan in CI and on the final database, seen to fail on a
+       wrong core size
    * - DR-9
      - low
      - A regularization of 0 gives det = 0 on a flat patch, and the units of

@@ -39,12 +39,6 @@ proc slack_ns {side} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
-# The fanout count is left out, since it crashes the timer (CheckFanouts) and
-# the constraints set no fanout limit
-proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
-
 # EXTRACTED SLACK
 extract_corners $build_dir/route_detail.odb
 set file $report_dir/eco.slack.rpt
@@ -54,24 +48,17 @@ foreach scene {slow fast} {
 }
 set setup [slack_ns max]
 set hold [slack_ns min]
-set electrical [electrical_misses]
-puts [format "eco round 0: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $setup $hold $electrical]
+puts [format "eco round 0: setup %.3f ns, hold %.3f ns" $setup $hold]
 
 # REPAIR ROUNDS
 # Each round repairs with extracted parasitics, legalizes, and reroutes only
-# the nets whose pins were added, resized or moved. Slew and capacitance are
-# repaired here too, since the routed wires load some nets far more than the
-# placement estimates did (the scan enable, and SRAM outputs against the
-# macro's own 27.6 fF limit).
+# the nets whose pins were added, resized or moved.
 set route_args [list -output_drc $report_dir/eco.drc.rpt -verbose 1]
 set round 0
-while {($setup < 0 || $hold < 0 || $electrical > 0) && $round < $eco_rounds} {
+while {($setup < 0 || $hold < 0) && $round < $eco_rounds} {
   incr round
   set before [placement_snapshot]
   global_route -start_incremental
-  if {$electrical > 0} {
-    repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
-  }
   if {$setup < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100
   }
@@ -115,8 +102,7 @@ while {($setup < 0 || $hold < 0 || $electrical > 0) && $round < $eco_rounds} {
   extract_corners $build_dir/eco_round_$round.odb
   set setup [slack_ns max]
   set hold [slack_ns min]
-  set electrical [electrical_misses]
-  puts [format "eco round %d: setup %.3f ns, hold %.3f ns, %d slew and capacitance misses" $round $setup $hold $electrical]
+  puts [format "eco round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
 }
 check_antennas -report_file $report_dir/eco.antenna.rpt
 

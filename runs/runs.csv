@@ -21,3 +21,6 @@ route_final,2026-12-23,c1ddb35,route_global,0.021,0.000,0.046,0,,489621,70259,"c
 route_final,2026-12-23,c1ddb35,route_detail,,,,,0,,,"53 min on eight threads, three antenna rounds (49, 3, 1 nets)"
 route_final,2026-12-23,c1ddb35,eco,0.527,0.000,0.041,,0,490709,70667,"extracted parasitics; hold at ff -0.050 ns before one round of six hold buffers"
 route_final,2026-12-23,c1ddb35,final,0.527,0.000,0.041,,0,490709,70667,"our extraction (OpenRCX, kit max and min rules); cells without fill"
+eco_electrical,2026-12-23,e500c0a,eco,0.624,0.000,0.009,,,,,"repair_design in the ECO round; misses 1448 to 931 but worst slew 2.32 to 5.49 ns (clkbuf_1 on 750 um); stopped, reverted"
+signoff_full,2026-12-23,c1ddb35,final,0.527,0.000,0.041,,0,490709,70667,"first full sign-off: 25 passed; failed gatesim (stale row), structure, clocks, electrical; DRC and LVS clean"
+signoff_full,2026-12-23,c1ddb35,final,0.527,0.000,0.041,,0,490709,70667,"second full sign-off: SIGNOFF OPEN, 28 passed, open clocks and electrical (both in signoff/pending)"

@@ -1,10 +1,10 @@
 Full sign-off runs
 ==================
 
-``signoff run signoff/chiayi_de.toml --record`` ran every check on the final
-database of run route_final (commit c1ddb35 for the flow, 2c1e283 for the
-RTL), on six threads, in 36 minutes. DRC took the longest (2,157 s into the
-run), then the RTL equivalence and LVS.
+``signoff run signoff/chiayi_de.toml`` ran every check on the final database
+of run route_final (commit c1ddb35 for the flow, 2c1e283 for the RTL). The
+first run (with ``--record``, six threads) took 36 minutes and the second
+(eight threads) 33. DRC takes the longest, then the RTL equivalence and LVS.
 
 First run
 ---------
@@ -78,3 +78,32 @@ tree, which holds a third of the registers, is early (runs clock_tree_ports
 and route_final). A leaf buffer for the registers on each branch net, and a
 later regression tree, are the fixes to try next. Neither was made in this
 session.
+
+Second run
+----------
+
+The second run read the same database, with the stale gate-level row
+removed, the unused register bits listed under [[allow]], and the clock and
+electrical misses listed in ``signoff/pending`` with their figures:
+
+::
+
+    OPEN  electrical   7 of 19 items passed, 298 s
+    OPEN  clocks       13 of 16 items passed, 416 s
+    PASS  drc          3 of 3 items passed, 1979 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN chiayi_de (not signed off): 28 passed; open: clocks,
+      electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed, the figures equal those of the first run, and the
+record check found them within 2% of ``runs/signoff.csv``. Of the 1,549 slew
+reports at ss, 117 are SRAM address and mask pins that the configuration holds
+to the SDC's 0.75 ns in place of the macro's 0.04 ns, and these pass. Of the
+rest, 906 are antenna diodes on long nets, mostly the scan enable and its
+buffers, and 257 are SRAM and wrapper pins of the coefficient store.
+
+The IHP reference ran ``--only lock,design,bench,gatesim``: lock, design and
+bench passed, and gatesim passed on the synthesized netlist from three random
+starts and all ones, with its layout item open because the reference has no
+layout (SIGNOFF PARTIAL, as --only leaves the other checks out).
+

@@ -3,5 +3,3 @@
 set eco_rounds 2
 set eco_setup_margin_ns 0.02
 set eco_hold_margin_ns 0.03
-set eco_slew_margin_pct 10
-set eco_cap_margin_pct 10

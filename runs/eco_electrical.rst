@@ -1,0 +1,46 @@
+ECO repair of slew and capacitance (failed)
+===========================================
+
+The first full sign-off run (runs/signoff_full.rst) failed the electrical
+check at every corner: 1,432 pins over the SDC's 0.75 ns slew at ss, worst
+2.32 ns on the scan enable into the statistics clock gate, and 20 pins over
+their capacitance limits, worst the SRAM read data outputs of CS4 (91.8 fF
+against the macro's 27.6 fF). The flow runs repair_design only after global
+placement, with placement estimates, and the routed loads are larger.
+
+We added a repair_design call to each ECO round, with the extracted
+parasitics and 10% margins, and ran the ECO, final and view stages from the
+routed database of run route_final in a separate folder on eight threads.
+
+::
+
+    eco round 0: setup 0.527 ns, hold -0.050 ns, 1448 slew and capacitance misses
+    [INFO RSZ-0034] Found 309 slew violations.
+    [INFO RSZ-0036] Found 24 capacitance violations.
+    [INFO RSZ-0039] Resized 243 instances.
+    [INFO RSZ-0038] Inserted 97 buffers in 255 nets.
+    eco round 1: 1772 nets touched, 1665 wires removed
+    eco round 1: setup 0.624 ns, hold 0.009 ns, 931 slew and capacitance misses
+
+The count fell, but the worst slew rose from 2.32 ns to 5.49 ns. The new
+misses were on buffers that repair_design had inserted to split long wires.
+It chose clkbuf_1, and one of them (``wire15362``) drives loads 290 um and
+460 um away, 750 um of wire in all:
+
+::
+
+    wire15362/X output (sky130_fd_sc_hd__clkbuf_1) (2443, 1054)
+     place13805/A input (sky130_fd_sc_hd__buf_4) (2158, 785)
+     load_slew15361/A input (sky130_fd_sc_hd__clkbuf_1) (2444, 592)
+    wire15362/X                             0.750    4.932   -4.182 (VIOLATED)
+
+The repair sized the new nets from estimates, not from the routes that the
+router then made, and each round reroutes over 1,700 nets. We stopped the run
+in its second round, reverted the ECO stage to hold and setup repair only, and
+kept the database of run route_final for the second sign-off run. The
+electrical misses stand in ``signoff/pending``.
+
+Next steps, not made in this session: repair slew and capacitance at global
+route with the router's parasitics, keep clkbuf_1 and other weak cells out
+of repair, and place the SRAM capture registers against the read data pins so
+that the macro outputs see only a short wire.

@@ -11,71 +11,86 @@ testbench, reference model, constraints, our Tcl flow, sign-off configuration,
 documents and run records. The IHP build is a synthesized reference from the
 same sources.
 
-![Placed design](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
-*Placed design of run place_radius1: seven SRAMs, cells coloured by unit (statistics green, regression orange, reconstruction white,
-control yellow in the register-port gap).*
+*Final layout of run route_final: seven SRAMs (dark red), standard cells
+coloured by unit (statistics green, regression orange, reconstruction white,
+coefficient store violet, control yellow in the register-port gap), pins in
+yellow.*
 
-The block is **not signed off**. It has been taken through the clock tree and
-global routing; detailed routing, GDS, hand-off views and the full sign-off
-run are open.
+The block is **not signed off**. It has been taken to GDS, the hand-off views
+build, and the full sign-off run gives SIGNOFF OPEN: 28 checks pass, DRC and
+LVS among them, and the clock and electrical checks fail on items that are
+listed with their figures in `signoff/pending` (runs/signoff_full.rst).
 
 ## Targets and results
 
-Figures come from the runs named. Placement and synthesis figures are from
-commit 2c1e283, the others from commit ea1d804, whose RTL differs only in the
-reconstruction's pipeline registers. Timing before the clock
-tree uses ideal clocks and placement wire estimates.
+The RTL is frozen at commit 2c1e283. Layout figures come from the flow of
+commit c1ddb35 (run route_final) and the sign-off runs of runs/signoff_full.rst.
+Figures that include an SRAM arc are estimates, since the sky130 macro has a
+typical Liberty view only.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Pixel clock at ss_100C_1v60, setup | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.556 ns worst slack, TNS 0, after detailed placement (estimate: SRAM arcs from a typical view) | place_reconstruct_split |
-| Same, placement figure as a share of the period | within 5% (-0.63 ns) at this stage | met | place_reconstruct_split |
-| Hold at ff_n40C_1v95 | 50 ps uncertainty | +0.05 ns after global route, +0.028 ns after the tree (before the reconstruction split) | cts_route_global |
-| Setup at ss with global-route parasitics | as above | -0.148 ns, TNS -0.466 ns, in the reconstruction (before the split) | cts_route_global |
-| SRAM capture clock ahead of the macro's read clock | 0.2 ns at every corner | 0.36 ns at ff, 1.00 ns at ss | cts_route_global |
+| Setup at ss_100C_1v60, extracted | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.527 ns, both modes | signoff_full (slack) |
+| Hold at ff_n40C_1v95, extracted | 50 ps uncertainty | +0.041 ns, both modes | signoff_full (slack) |
+| Slew, capacitance | SDC 0.75 ns, Liberty limits | 1,432 pins over slew at ss (worst 2.32 ns), 20 over capacitance (worst 91.8 fF against 27.6 fF) | signoff_full (electrical) |
+| Clock pin slew at tt | 150 ps | 303 ps, 168 of 5,411 pins over | signoff_full (clocks) |
+| Port registers against the clock's mean arrival | 0.5 ns (3% of the period, with macros) | 0.581 ns at ss, 33 of 158 registers over | signoff_full (clocks) |
+| SRAM capture clock ahead of the macro's read clock | 0.2 ns at every corner | 0.36 ns at ff, 1.03 ns at ss | route_final (capture order) |
 | Throughput | 1 pixel per clock | 1.000 | bench `+test=workload` |
 | Latency | (R+1) line times + D, D at most 48 | 2 x 1440 + 46 = 2926 clocks, spread 0 | bench `+test=workload` |
 | Window radius | 1 or 2, the one nearest 37,000 cells | 1 (40,336 cells against 46,043 at radius 2) | synth_radius |
-| Cells | 37,000 planned, 74,000 ceiling | 62,789 after synthesis for delay, 66,809 placed | synth_mapping, place_reconstruct_split |
-| Utilization (cells and macros over the core, before taps) | 46% | 46.08% | place_reconstruct_split |
-| Outline | rectangle, W = 2H | 3253.12 x 1626.56 um | place_radius1 |
-| Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | place_radius1 (check_floorplan) |
-| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4 in global routing, no overflow | cts_route_global |
-| IR drop | 3% per rail at 5 mW a macro | not measured | |
-| Bench on RTL, both kits | every run passes | 11 of 11 | signoff `--only lock,design,bench` |
-| Bench on synthesized netlists, both kits | every run, three random starts and all ones | passes | signoff `--only gatesim` (synthesized netlist items) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff `--only mutants` |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | signoff `--only coverage` |
+| Cells | 37,000 planned, 74,000 ceiling | 62,782 after synthesis for delay, 70,667 placed | signoff_full (size, placement) |
+| Utilization (cells and macros over the core, before taps) | 46% | 46.08% | route_final (check_floorplan) |
+| Outline | rectangle, W = 2H, frozen at RTL freeze | 3253.12 x 1626.56 um (5,291,395 um2) | signoff_full (goals) |
+| Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | route_final (check_floorplan) |
+| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4, no router violation, DRC and LVS clean | signoff_full (routing, drc, lvs) |
+| IR drop | 3% per rail at 5 mW a macro | 0.05% (0.84 mV), fed at the block's met5 pins | signoff_full (ir) |
+| Power | none stated | 125.6 mW at tt on the workload, 65.9 mW of it in the SRAMs (estimate) | signoff_full (power) |
+| Bench on RTL, both kits | every run passes | 11 of 11 | signoff_full (bench), IHP `--only design,bench,gatesim` |
+| Bench on netlists | every run, three random starts and all ones | passes on the sky130 synthesized and layout netlists and the IHP synthesized netlist | signoff_full (gatesim) |
+| Equivalence | RTL, synthesized and layout netlists | passes in func (scan held off) | signoff_full (equiv, rtl) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff_full (mutants) |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | signoff_full (coverage) |
+| Scan | 8 chains, flushed | 7 x 755 on pix_clk, 126 on reg_clk, every chain passes | route_final (scan flush) |
+| Clock trees at our registers | spec limits (Clock trees) | pixel input spread 0.31 ns, output 0.07 ns, latest pix_clk register 4.91 ns at ss | route_final (clock report) |
 
 ## Closed and open
 
 Closed:
 
-* Specification, interface and design review, reference model with its tests.
-* RTL of all six units at radius 1, with the SRAM and clock-gate wrappers of
-  both kits. The only source differences between kits are the wrapper files.
-* Self-checking testbench (eleven runs, 3.7 s together), passing on RTL and on
-  both kits' synthesized netlists.
-* Constraints for the func and shift modes, and the flow through detailed
-  placement with scan chains stitched. Early sign-off and our floorplan check
-  pass on the placed database.
+* Specification, interface, design review, reference model with its tests.
+* RTL of all six units at radius 1, frozen at commit 2c1e283, with the SRAM and
+  clock-gate wrappers of both kits. The only source differences between kits
+  are the wrapper files.
+* Self-checking testbench (eleven runs), passing on RTL, on both kits'
+  synthesized netlists and on the layout netlist.
+* Constraints for the func and shift modes, and our flow from synthesis to
+  GDS: floorplan, scan, placement, clock tree, global and detailed route with
+  antenna repair, an ECO stage on the routed database, fill, GDS and the
+  hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC, pin order).
+* Full sign-off run with DRC, LVS, timing, IR drop, equivalence, coverage and
+  mutants passing. The IHP reference passes `--only design,bench,gatesim`;
+  its layout item stays pending, as the reference has no layout.
 
 Open:
 
-* Detailed routing, GDS, the hand-off views (LEF, Liberty, netlist, SPEF,
-  SDC) and the full sign-off run in both modes at both corners.
-* An experimental global route of the earlier placement showed -1.19 ns in
-  the reconstruction. Its products are now split over two stages, which
-  gained 0.23 ns at placement, but no global route has been run since, and
-  the deepest partial product may still miss once routed.
-* The clock tree and global route were run on the placement from before the
-  reconstruction split, and must be run again on the current RTL. Five antenna
-  violations remain on SRAM inputs after global route.
+* Slew and capacitance (electrical): 1,432 pins over 0.75 ns at ss (worst
+  2.32 ns, the scan enable) and 20 over their capacitance limits (SRAM read
+  outputs up to 91.8 fF). The flow repairs both only at placement. An ECO
+  repair with the extracted parasitics made longer misses and was reverted
+  (runs/eco_electrical.rst).
+* Clock pin slew at tt (303 ps against 150 ps, 168 pins) and the port
+  registers' distance from the mean clock arrival (0.581 ns against 0.5 ns at
+  ss). Both come from the tree: registers hung on branch nets, and an early
+  gated tree in the regression.
+* `make signoff` has not yet been run end to end from a clean checkout. Its
+  steps were run one at a time on the same inputs for the figures above.
 * The sky130 SRAM has a typical Liberty view only. Every figure that includes
   a macro arc is an estimate.
-* signoff/pending lists the gate-level item that needs a layout netlist, on
-  both kits. The IHP reference has no layout by design.
+* The four-state reset simulation runs on the RTL only, not on the layout
+  netlist.
 * The design is flat, so there is no flat-timing step across levels.
 
 ## Using the repository
@@ -88,15 +103,33 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,mutants` on
-sky130 and `--only lock,design,bench` on the IHP reference, the flow through
-global placement, the early sign-off on the placed database, and our floorplan
-check with its failing examples. `make test` runs only the first part.
+It runs the model tests, the four-state reset simulation with its failing
+example, `signoff run --only lock,design,bench,mutants,coverage` on sky130 and
+`--only lock,design,bench` on the IHP reference, the flow through global
+placement, the early sign-off on the placed database, and our floorplan check
+with its failing examples. `make test` runs only the first part.
 
-Other targets: `make synth`, `make floorplan`, `make place_global`, `make
-place`, `make cts`, `make route_global`, `make capture-order`, `make early`,
-`make check-floorplan`, `make four-state`, `make synth-ihp`, `make picture`.
-`NUM_THREADS` sets the thread count (8 by default). Results go to `build/`.
+The whole sign-off, from a clean checkout, takes about three hours on eight
+threads:
+
+    make signoff
+
+It runs the flow to GDS and the views, the IHP synthesis, the full sign-off
+command on sky130 and `--only lock,design,bench,gatesim` on IHP, and our own
+checks on the final database: scan flush, four-state simulation, floorplan
+targets, SRAM capture order and the clock report. Every step runs, and the
+target fails if any failed.
+
+Flow stages, each saving a database in `build/chiayi_de/`: `make synth`,
+`floorplan`, `place_global`, `place`, `cts`, `route_global`, `route_detail`,
+`eco`, `final`, then `make gds` and `make views` (into
+`build/chiayi_de/handoff/`). A stage runs again when the content of its inputs
+changes. Our own checks: `make check-floorplan [ODB=...]`, `make capture-order
+TREE_ODB=...`, `make clock-report TREE_ODB=... [SPEF_SLOW=... SPEF_FAST=...]`,
+`make scan-flush [NETLIST=...]`, `make four-state`, each with a failing example
+(`check-floorplan-bad`, `clock-report-bad`, `scan-flush-bad`). Also `make
+early`, `make synth-ihp`, `make picture` and `make picture-routed`.
+`NUM_THREADS` sets the thread count (8 by default).
 
 ## Layout of the repository
 
@@ -106,8 +139,8 @@ place`, `make cts`, `make route_global`, `make capture-order`, `make early`,
 | `model/` | bit-exact reference model and its tests |
 | `tb/`, `tests/` | testbench, case generator and generated cases |
 | `constraints/` | one SDC per mode |
-| `flow/` | Tcl flow library and the block's setup, floorplan and pin order |
+| `flow/` | Tcl flow stages and the block's setup, floorplan, clock, routing and ECO settings and pin order |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `scripts/` | our own checks (floorplan, synthesized timing, layout picture) |
+| `scripts/` | our own checks (floorplan, capture order, clock report, scan flush, four-state, synthesized timing), GDS stream, layout picture |
 | `doc/` | specification, interface, design review, verification, port record |
 | `runs/` | run table, run records and the layout picture |
