@@ -44,3 +44,44 @@ Next steps, not made in this session: repair slew and capacitance at global
 route with the router's parasitics, keep clkbuf_1 and other weak cells out
 of repair, and place the SRAM capture registers against the read data pins so
 that the macro outputs see only a short wire.
+
+Second attempt
+--------------
+
+A second ECO script, run from the same routed database in a separate folder
+on six threads and not part of the flow, added two changes: weak cells
+(clkbuf_1, clkbuf_2, buf_1, buf_2) were kept out of repair_design, and the
+registers that the tree builder had left on branch nets of the clock tree
+(16 nets, the cause of the clock pin slew misses in runs/signoff_full.rst)
+each got a clkbuf_8 leaf buffer at their centroid.
+
+::
+
+    eco round 0: setup 0.527 ns, hold -0.050 ns
+    eco round 0: 1448 slew and capacitance misses
+    eco: 16 branch nets with registers
+    eco: 16 leaf buffers added
+    eco round 1: 2471 nets touched, 2344 wires removed
+    eco round 1: setup 0.633 ns, hold 0.001 ns, 734 slew and capacitance misses
+
+By our own extraction at ss the worst slew fell from 2.32 ns to 1.40 ns (an
+SRAM write data pin) and the count from 1,448 to 734. Two nets were still
+over the antenna rules after three rounds of diodes, which the present
+database does not have. We stopped the run in its second round, because a
+final database, views and a sign-off run would not have fitted in this
+session, so the sign-off command has not judged this result. The clock pin
+slew after the leaf buffers was not measured: the timer's property read in
+our script gave no usable figure, and the tt corner is not loaded in the flow.
+
+=============================== ============ ============ ============
+Figure (our extraction, ss)     route_final  first ECO    second ECO
+=============================== ============ ============ ============
+slew and capacitance misses     1,448        931          734
+worst slew                      2.32 ns      5.49 ns      1.40 ns
+setup                           +0.527 ns    +0.624 ns    +0.633 ns
+hold (both corners)             +0.041 ns    +0.009 ns    +0.001 ns
+antenna nets left               0            1            2
+=============================== ============ ============ ============
+
+The route_final column is after its own hold ECO. The second script is kept
+out of the repository until a full run has judged it.

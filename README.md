@@ -79,8 +79,11 @@ Open:
 * Slew and capacitance (electrical): 1,432 pins over 0.75 ns at ss (worst
   2.32 ns, the scan enable) and 20 over their capacitance limits (SRAM read
   outputs up to 91.8 fF). The flow repairs both only at placement. An ECO
-  repair with the extracted parasitics made longer misses and was reverted
-  (runs/eco_electrical.rst).
+  repair with the extracted parasitics made longer misses and was reverted. A
+  second attempt without weak buffers, and with leaf buffers for the
+  registers on clock branch nets, reached 734 misses and 1.40 ns at worst by
+  our extraction, but left two antenna nets and has not been judged by the
+  sign-off command (runs/eco_electrical.rst).
 * Clock pin slew at tt (303 ps against 150 ps, 168 pins) and the port
   registers' distance from the mean clock arrival (0.581 ns against 0.5 ns at
   ss). Both come from the tree: registers hung on branch nets, and an early
