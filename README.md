@@ -32,7 +32,7 @@ typical Liberty view only.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, extracted | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.527 ns, both modes | signoff_full (slack) |
+| Setup at ss_100C_1v60, extracted | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.527 ns in func, +4.49 ns in shift | signoff_full (slack) |
 | Hold at ff_n40C_1v95, extracted | 50 ps uncertainty | +0.041 ns, both modes | signoff_full (slack) |
 | Slew, capacitance | SDC 0.75 ns, Liberty limits | 1,432 pins over slew at ss (worst 2.32 ns), 20 over capacitance (worst 91.8 fF against 27.6 fF) | signoff_full (electrical) |
 | Clock pin slew at tt | 150 ps | 303 ps, 168 of 5,411 pins over | signoff_full (clocks) |
