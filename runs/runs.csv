@@ -24,3 +24,4 @@ route_final,2026-12-23,c1ddb35,final,0.527,0.000,0.041,,0,490709,70667,"our extr
 eco_electrical,2026-12-23,e500c0a,eco,0.624,0.000,0.009,,,,,"repair_design in the ECO round; misses 1448 to 931 but worst slew 2.32 to 5.49 ns (clkbuf_1 on 750 um); stopped, reverted"
 signoff_full,2026-12-23,c1ddb35,final,0.527,0.000,0.041,,0,490709,70667,"first full sign-off: 25 passed; failed gatesim (stale row), structure, clocks, electrical; DRC and LVS clean"
 signoff_full,2026-12-23,c1ddb35,final,0.527,0.000,0.041,,0,490709,70667,"second full sign-off: SIGNOFF OPEN, 28 passed, open clocks and electrical (both in signoff/pending)"
+ci_clone,2026-12-23,f55d218,place_global,,,,,,,,"fresh clone with an empty HOME through .ci/run in 28 min: model tests, four-state, function checks with mutants and coverage on sky130, IHP function checks, flow, early sign-off and floorplan checks all passed"
