@@ -85,3 +85,21 @@ antenna nets left               0            1            2
 
 The route_final column is after its own hold ECO. The second script is kept
 out of the repository until a full run has judged it.
+
+The second script was then run on for two more rounds from its round-1
+database, to see whether the misses converge:
+
+::
+
+    eco round 0: 734 slew and capacitance misses
+    eco round 1: 680 nets touched, 644 wires removed
+    eco round 1: setup 0.633 ns, hold 0.017 ns, 467 slew and capacitance misses
+    eco round 2: 351 nets touched, 332 wires removed
+
+After that first further round the antenna rules were met again, and the
+misses fell to 467. In the next round three nets stayed over the antenna
+rules after three rounds of diodes, and we stopped the run at the session's
+end, before its extraction. So the repair converges slowly, about a third
+fewer misses a round at 10 to 25 minutes each, and its antenna repair does
+not always close. None of these databases has been judged by the sign-off
+command.
