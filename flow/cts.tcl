@@ -6,7 +6,7 @@ source scripts/capture_order.tcl
 set_thread_count $::env(NUM_THREADS)
 set start [clock seconds]
 file mkdir $report_dir
-load_stage place
+load_stage place $repair_corners
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -46,8 +46,9 @@ foreach clock $cts_clocks {
 estimate_parasitics -placement
 
 # LEAF BUFFERS AND BALANCE
-add_leaf_buffers $cts_leaf_buffers $cts_leaf_span_um $cts_leaf_slew_ns
+add_leaf_buffers $cts_leaf_buffers $cts_leaf_span_um $cts_leaf_slew_ns $cts_sink_cluster_size $cts_sink_cluster_diameter
 split_slow_clock_nets $cts_split_buffer $cts_split_slew_ns $cts_split_loads $cts_split_spans
+repeat_clock_wires $cts_repeater $cts_repeater_reach_um $cts_repeater_group_um $cts_repeater_gap_um
 balance_clock_leaves pix_clk $clock_balance_cells $clock_balance_percentile $clock_balance_tolerance_ns \
   $clock_balance_passes [list pix_clk_port_buffer]
 
@@ -61,15 +62,30 @@ foreach macro $macros {
   # The timer must see the odb edit before the buffer goes in (EST-0104)
   $read_clock connect [[$gate findITerm CLK] getNet]
   estimate_parasitics -placement
-  set box [$read_clock getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  lassign [iterm_xy $read_clock] end_x end_y
+  lassign [iterm_xy [$gate findITerm CLK]] start_x start_y
   set registers [capture_registers $gate]
   set pin [get_pins $name/$sram_read_clock_pin]
+  set chain {}
   for {set stage 1} {$stage <= $capture_max_stages} {incr stage} {
-    insert_buffer -buffer_cell $capture_delay_cell -load_pins $pin -location $location \
+    insert_buffer -buffer_cell $capture_delay_cell -load_pins $pin -location [list [expr {$end_x / double($dbu)}] [expr {$end_y / double($dbu)}]] \
       -buffer_name ${wrapper}.read_clock_delay_$stage -net_name ${wrapper}.read_clock_$stage
+    lappend chain [[net_driver [$read_clock getNet]] getInst]
+    # The chain runs evenly from the gate to clk1, so that the gate's leaf net
+    # stays short and each delay cell drives one short wire
+    set count [llength $chain]
+    set index 0
+    foreach cell $chain {
+      set fraction [expr {$count > 1 ? double($index) / ($count - 1) : 0.0}]
+      incr index
+      set x [expr {round($start_x + ($end_x - $start_x) * $fraction)}]
+      set y [expr {round($start_y + ($end_y - $start_y) * $fraction)}]
+      set master [$cell getMaster]
+      $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    }
+    estimate_parasitics -placement
     set worst 1e9
-    foreach scene {slow fast} {
+    foreach scene $repair_corners {
       set clk1 [check_clock_ns [get_pins $name/addr1\[0\]] max $scene]
       foreach register $registers {
         set arrival [check_clock_ns [get_pins [$register getName]/D] min $scene]

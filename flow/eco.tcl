@@ -6,7 +6,7 @@ source flow/$design/eco.tcl
 set_thread_count $::env(NUM_THREADS)
 set start [clock seconds]
 file mkdir $report_dir
-load_stage route_detail
+load_stage route_detail $repair_corners
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
@@ -17,7 +17,7 @@ proc extract_corners {odb} {
   set ::env(EXTRACT_ODB) $odb
   set ::env(EXTRACT_PREFIX) $::build_dir/eco
   exec openroad -no_init -exit -threads $::env(NUM_THREADS) flow/extract.tcl >& $::build_dir/eco_extract.log
-  foreach corner {slow fast} {
+  foreach corner $::repair_corners {
     read_spef -corner $corner $::build_dir/eco_$corner.spef
   }
 }
@@ -48,7 +48,7 @@ proc electrical_misses {} {
 extract_corners $build_dir/route_detail.odb
 set file $report_dir/eco.slack.rpt
 file delete $file
-foreach scene {slow fast} {
+foreach scene $repair_corners {
   report_checks -path_delay min_max -scenes $scene -format slack_only >> $file
 }
 set setup [slack_ns max]
@@ -65,8 +65,15 @@ while {($setup < 0 || $hold < 0 || $misses > 0) && $round < $eco_rounds} {
   incr round
   set before [placement_snapshot]
   global_route -start_incremental
+  # With only the SPEF loaded, repair_design sized new buffers for no wire at
+  # all (EST-0027) and left a buf_2 on 880 um at 1.42 ns. It therefore works
+  # on placement estimates, and the extracted loads are read back after it.
   if {$misses > 0} {
+    estimate_parasitics -placement
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    foreach corner $repair_corners {
+      read_spef -corner $corner $build_dir/eco_$corner.spef
+    }
   }
   if {$setup < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100

@@ -11,7 +11,7 @@ proc sram_views {} {
   close $in
   regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text
   # One copy for each corner, since a library name can be read only once
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     regsub {library\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text "library (\\1_$corner)" named
     set out [open $::view_dir/${::sram_master}_$corner.lib w]
     puts -nonewline $out $named
@@ -31,14 +31,17 @@ proc sram_views {} {
   close $out
 }
 
-proc read_views {} {
+# Placement times the slow and fast corners. The stages that repair hold add
+# the typical one, where the SRAM read clock chains can leave a hold miss
+# that neither of the others shows.
+proc read_views {{corners {slow fast}}} {
   read_lef $::tech_lef
   read_lef $::cell_lef
   read_lef $::view_dir/$::sram_master.lef
-  define_corners slow fast
-  read_liberty -corner slow $::lib_slow
-  read_liberty -corner fast $::lib_fast
-  foreach corner {slow fast} {
+  define_corners {*}$corners
+  set libs [dict create slow $::lib_slow typical $::lib_typical fast $::lib_fast]
+  foreach corner $corners {
+    read_liberty -corner $corner [dict get $libs $corner]
     read_liberty -corner $corner $::view_dir/${::sram_master}_$corner.lib
   }
 }
@@ -56,8 +59,8 @@ proc set_parasitics {} {
     -clock $::min_clock_layer-$::max_clock_layer
 }
 
-proc load_stage {stage} {
-  read_views
+proc load_stage {stage {corners {slow fast}}} {
+  read_views $corners
   read_db $::build_dir/$stage.odb
   read_constraints
   set_parasitics

@@ -6,7 +6,7 @@ source scripts/capture_order.tcl
 set_thread_count $::env(NUM_THREADS)
 set start [clock seconds]
 file mkdir $report_dir
-load_stage cts
+load_stage cts $repair_corners
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 

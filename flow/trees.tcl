@@ -283,8 +283,8 @@ proc clock_leaf_nets {} {
 # Registers that the tree builder hung on a branch net, beside the buffers of
 # the next level, see that net's long wire once it is routed. Where the net
 # spans more than a leaf cluster, or their slew at ss is over the bound, they
-# get a leaf buffer of their own at their centre.
-proc add_leaf_buffers {buffers span_bound slew_bound} {
+# get leaf buffers of their own, one at the centre of each group of them.
+proc add_leaf_buffers {buffers span_bound slew_bound max_count group_span} {
   set block [ord::get_db_block]
   set added 0
   set moved 0
@@ -304,17 +304,25 @@ proc add_leaf_buffers {buffers span_bound slew_bound} {
     set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
     set slew [tcl::mathfunc::max {*}[lmap iterm $pins { get_property [sta_pin $iterm] slew_max }]]
     if {$span <= $span_bound && $slew <= $slew_bound} continue
-    set x [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [iterm_xy $iterm] 0 }]] / double([llength $pins]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [iterm_xy $iterm] 1 }]] / double([llength $pins]) / $dbu}]
-    set buffer [lindex $buffers 0]
-    foreach {count cell} [lrange $buffers 1 end] {
-      if {[llength $pins] > $count} { set buffer $cell }
-    }
+    # Registers of one branch net can lie far apart (three within 609 um
+    # reached 176 ps at tt), so they are grouped as the tree builder's leaves are
+    set sinks [lmap iterm $pins { concat [iterm_xy $iterm] [list $iterm] }]
     set label [string map {[ _ ] _ \\ {}} $name]
-    insert_buffer -load_pins [lmap iterm $pins { sta_pin $iterm }] -buffer_cell $buffer -location [list $x $y] \
-      -buffer_name leaf_buffer_$label -net_name leaf_$label
-    incr added
-    incr moved [llength $pins]
+    set index 0
+    foreach group [split_sinks $sinks $max_count [expr {$group_span * $dbu}]] {
+      set group_pins [lmap sink $group { lindex $sink 2 }]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]) / $dbu}]
+      set buffer [lindex $buffers 0]
+      foreach {count cell} [lrange $buffers 1 end] {
+        if {[llength $group_pins] > $count} { set buffer $cell }
+      }
+      insert_buffer -load_pins [lmap iterm $group_pins { sta_pin $iterm }] -buffer_cell $buffer -location [list $x $y] \
+        -buffer_name leaf_buffer_${label}_$index -net_name leaf_${label}_$index
+      incr index
+      incr added
+      incr moved [llength $group_pins]
+    }
   }
   utl::info FLW 113 "Leaf buffers: $added branch nets, $moved clock pins moved behind them."
 }
@@ -336,6 +344,75 @@ proc split_slow_clock_nets {buffer slew_bound max_count spans} {
   }
   estimate_parasitics -placement
   utl::info FLW 116 "Split $split clock nets slower than [format %.3f $slew_bound] ns at ss."
+}
+
+# A point inside a macro, or inside the gap around it, goes out to the nearest
+# side of that gap
+proc outside_macros {x y gap} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $gap}]
+    set right [expr {[$box xMax] + $gap}]
+    set bottom [expr {[$box yMin] - $gap}]
+    set top [expr {[$box yMax] + $gap}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+    set moves [list [list $left $y [expr {$x - $left}]] [list $right $y [expr {$right - $x}]] \
+      [list $x $bottom [expr {$y - $bottom}]] [list $x $top [expr {$top - $y}]]]
+    return [lrange [lindex [lsort -real -index 2 $moves] 0] 0 1]
+  }
+  return [list $x $y]
+}
+
+# The tree builder's delay chains and macro branches end in single wires of
+# up to 1.3 mm, which routed at 0.8 to 0.96 ns at ss, and their antenna
+# diodes added to the load. Loads further than the reach from their driver
+# are grouped, and each group gets a chain of repeaters on the line from the
+# driver, so that no stage drives more than the reach.
+proc repeat_clock_wires {buffer reach group_span gap} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach_dbu [expr {$reach * $dbu}]
+  set nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
+  set added 0
+  set repeated 0
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [iterm_xy $driver] driver_x driver_y
+    set far {}
+    foreach iterm [net_loads $net] {
+      lassign [iterm_xy $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach_dbu} { lappend far [list $x $y $iterm] }
+    }
+    if {![llength $far]} continue
+    incr repeated
+    set label [string map {[ _ ] _ \\ {}} [$net getName]]
+    set index 0
+    foreach group [split_sinks $far 16 [expr {$group_span * $dbu}]] {
+      set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group])}]
+      set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group])}]
+      set distance [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
+      set segments [expr {int(ceil($distance / $reach_dbu))}]
+      set loads [lmap sink $group { lindex $sink 2 }]
+      for {set step 1} {$step < $segments} {incr step} {
+        set fraction [expr {double($step) / $segments}]
+        set x [expr {$center_x + ($driver_x - $center_x) * $fraction}]
+        set y [expr {$center_y + ($driver_y - $center_y) * $fraction}]
+        lassign [outside_macros $x $y [expr {$gap * $dbu}]] x y
+        set name clock_repeater_${label}_${index}_$step
+        insert_buffer -load_pins [lmap iterm $loads { sta_pin $iterm }] -buffer_cell $buffer \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+        # insert_buffer appends a number to the name, so the new buffer is found as the loads' driver
+        set inserted [[net_driver [[lindex $loads 0] getNet]] getInst]
+        set loads [list [$inserted findITerm A]]
+        incr added
+      }
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 117 "Clock repeaters: $added on $repeated nets with loads beyond $reach um."
 }
 
 # Leaves are brought up to a common arrival at the slow corner by delay cells

@@ -4,9 +4,11 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_clocks {pix_clk reg_clk}
 # The registers are spread thinly over the spine, so clusters of 60 um held
 # few of them and left many hanging on branch buffers, 1 ns early at ss.
-# Clusters of 150 um take up to 30 registers behind one leaf buffer.
-set cts_sink_cluster_size 30
-set cts_sink_cluster_diameter 150
+# Clusters of 150 um with 30 registers reached 166 ps at tt on routed wires,
+# against the 150 ps allowed at a clock pin. Clusters of 20 within 120 um
+# carry about two thirds of that load.
+set cts_sink_cluster_size 20
+set cts_sink_cluster_diameter 120
 # Macro and clock gate pins are clustered only within 50 um. Grouped freely,
 # LS0 and CS0 sat on one net 1.77 mm long. A cluster size of 1 leaves the
 # tree builder with no sinks at all, so pairs are allowed.
@@ -16,9 +18,10 @@ set port_buffer_inset 5.0
 
 # LEAVES
 # Registers left on a branch net beside tree buffers saw 303 ps of slew at tt
-# on wires up to 0.31 pF. Where such a net spans more than 200 um (a leaf
-# cluster is 150 um) or their slew at ss is over 0.25 ns, they get a leaf
-# buffer, a clkbuf_8, or a clkbuf_16 for more than 12 registers. Leaves are then
+# on wires up to 0.31 pF. Where such a net spans more than 200 um or their
+# slew at ss is over 0.25 ns, they are grouped as the leaf clusters are, and
+# each group gets a leaf buffer, a clkbuf_8, or a clkbuf_16 for more than 12
+# registers. Leaves are then
 # delayed up to the arrival of the 95th percentile of pix_clk registers at
 # ss, which lifts the early gated trees of the regression to the ports'
 # arrival. Delay cells are chosen by their delay at ss in ns, taken on the
@@ -34,6 +37,12 @@ set cts_split_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_split_slew_ns 0.5
 set cts_split_loads 8
 set cts_split_spans {300 900}
+# A clkbuf_16 that drives 500 um of wire and a group of pins within 200 um
+# stays near 0.3 ns at ss. Repeaters keep 10 um clear of the macros.
+set cts_repeater sky130_fd_sc_hd__clkbuf_16
+set cts_repeater_reach_um 500
+set cts_repeater_group_um 200
+set cts_repeater_gap_um 10
 set clock_balance_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.70
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.45

@@ -12,6 +12,8 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set lib_slow $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set lib_fast $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set lib_typical $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+# Corners timed from the clock tree on, where hold is repaired
+set repair_corners {slow typical fast}
 set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
