@@ -156,7 +156,8 @@ Layout review
 -------------
 
 The routed database of run route_final and its sign-off were read against the
-plan. Each finding is fixed in the flow stage where it arises.
+plan (R-1 to R-10), and so were those of run closure (R-11). Each finding is
+fixed in the flow stage where it arises.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +262,16 @@ plan. Each finding is fixed in the flow stage where it arises.
        built and which values are not specified.
      - test=period (eleven sof cases); tests/sof_inside/broken_cut.sh, seen
        to fail on two broken copies
+   * - R-11
+     - high
+     - Run closure left three sign-off items open. Hold at tt missed by
+       0.025 ns on the CS4 read address, since the flow repaired ss and ff
+       only. Clock pins saw 166 ps at tt behind leaves of 30 registers. Two
+       long nets of the tree builder's delay chains, which our split passed
+       over for their few loads, and one wire that the ECO's slew repair
+       sized for no wire reached 0.96 and 1.42 ns at ss.
+     - Hold and setup repaired with ss, tt and ff loaded from the tree on;
+       clkbuf_16 repeaters on clock wires longer than 500 um; read clock
+       delay cells laid from the capture gate to ``clk1``; leaf clusters of
+       20 within 120 um; the ECO's slew repair on placement estimates.
+     - runs clock_wires and closure2

@@ -662,25 +662,33 @@ and without the buffer the ``pix_clk`` port net had a 2.5 ns slew at ss.
 
 The ``pix_clk`` tree is built by the tree builder along the spine, with the
 clock gates of the units and SRAM wrappers as its first sinks and a tree of
-its own behind each gate. Clusters are up to 30 registers within 150 um,
-because the registers are spread thinly over the spine. Each macro clock pin
+its own behind each gate. Clusters are up to 20 registers within 120 um.
+Clusters of 30 within 150 um reached 166 ps at tt on routed wires (run
+closure), against the 150 ps allowed at a clock pin. Each macro clock pin
 is a cluster of its own, since the tree builder otherwise put LS0 and CS0 on
 one net 1.77 mm long. The ``reg_clk`` tree
 is small and sits with the control unit in the gap between LS1 and CS0.
 
-The tree builder leaves three kinds of fault, which the clock tree stage then
+The tree builder leaves four kinds of fault, which the clock tree stage then
 mends by script in this order:
 
 * Registers on branch nets. Some registers hang on a net that also drives the
   next level's buffers, and see its whole wire (303 ps at tt on route_final).
   Where such a net spans more than 200 um, or its registers see more than
-  0.25 ns at ss, the registers get a leaf buffer of their own at their centre
-  (clkbuf_8, or clkbuf_16 for more than 12 registers). Macro clock pins stay
-  where the tree builder put them.
+  0.25 ns at ss, the registers are grouped as the leaf clusters are, and each
+  group gets a leaf buffer at its centre (clkbuf_8, or clkbuf_16 for more
+  than 12 registers). Macro clock pins stay where the tree builder put them.
 * Slow upper nets. Each of the four upper nets of the ungated tree drove about
   25 leaf buffers over a quarter of the core with a 0.98 ns edge at ss. A
   clock net slower than 0.5 ns at ss has its loads split into groups of up to
   8 within 300 um, each behind a clkbuf_16.
+* Long single wires. The tree builder's delay chains and its branches to the
+  macro clock pins and clock gates end in wires of up to 1.3 mm, which
+  reached 0.76 to 0.96 ns at ss once routed, and gathered antenna diodes on
+  the way (run closure). Loads further than 500 um from their driver are
+  grouped within 200 um, and each group gets a chain of clkbuf_16 repeaters on
+  the line from the driver, so that no stage drives more than 500 um.
+  Repeaters keep 10 um clear of the macros.
 * Unbalanced gated trees. The gated tree of the regression held a third of
   the registers and arrived about 0.6 ns before the ungated registers of the
   control unit and line store, which hold the port registers. Every leaf is
@@ -698,7 +706,11 @@ Each SRAM's write clock ``clk0`` is a sink of the tree. Its read clock
 capture clock gate through clock delay cells (clkdlybuf4s50_2), so that the
 register that captures the read data is always clocked before ``clk1``. The
 delay cells are added until the capture register leads by at least 0.35 ns at
-both corners (0.2 ns required plus 0.15 ns for later placement and routing).
+ss, tt and ff (0.2 ns required plus 0.15 ns for later placement and routing).
+They run evenly from the capture gate to ``clk1``, so that the gate's own
+leaf net stays short. With every delay cell at ``clk1``, the leaf nets of the
+CS3 and CS4 gates carried the wire to the macro and reached 0.96 ns at ss
+(run closure).
 
 Our clock report measures the trees at ss and ff, and the clock pin slew at
 tt, and holds them to these targets:
@@ -762,7 +774,12 @@ SRAM read data (``dout1``)   27.6 fF        the macro's Liberty limit, met by pl
   tree with a 20% margin, at global route with the router's parasitics and
   the same margin, and in the ECO stage with the extracted parasitics and a
   10% margin. Extraction reads routed loads up to about 20% above the global
-  route estimates, which sets the first margin.
+  route estimates, which sets the first margin. In the ECO stage the repair
+  itself works on placement estimates and the extracted loads are read back
+  after it, because with the SPEF alone it sized new buffers for no wire and
+  left a buf_2 on 880 um at 1.42 ns (run closure).
+* Repair skips clock nets, so the clock tree stage keeps their slew by the
+  leaf buffers, splits and repeaters above.
 * Repair keeps off clkbuf_1, clkbuf_2 and buf_1, which an earlier repair put
   on nets of 750 um and more.
 * The scan enable and both synchronized resets get buffer trees built by
@@ -773,6 +790,19 @@ SRAM read data (``dout1``)   27.6 fF        the macro's Liberty limit, met by pl
   The scan enable reached 2.32 ns at ss on route_final without a tree.
 * Each stage reports its slew and capacitance misses and the worst slew at the
   SRAM data and control inputs in ``reports/STAGE.electrical.rpt``.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Setup and hold are repaired after the clock tree, at global route and in the
+ECO stage with the ss, tt and ff corners loaded, and global placement times
+ss and ff only. The read clock chains delay ``clk1`` by more at tt than at
+ff, so a hold path into an SRAM address can pass at ff and miss at tt. Run
+closure, repaired at ss and ff only, missed by 0.025 ns at tt on the CS4
+read address while it passed by 0.030 ns at ff. Hold is repaired with a
+0.05 ns margin after the tree and at global route and with 0.03 ns in the ECO
+stage, setup with 0.05 ns after the tree, none at global route, and 0.02 ns
+in the ECO stage.
 
 RTL freeze
 ----------
