@@ -38,3 +38,9 @@ closure,2026-12-23,9ddf553,route_detail,,,,,0,,,"62 min, clean after six iterati
 closure,2026-12-23,9ddf553,eco,0.107,0.000,0.030,,0,503234,71277,"extracted; 41 hold buffers, 16 slew misses left"
 closure,2026-12-23,9ddf553,final,0.543,0.000,0.030,,0,503234,71277,"sign-off: SIGNOFF FAIL, 25 passed; slack (tt hold -0.025 ns), clocks (tt slew 166 ps), electrical (17 pins) then listed; DRC and LVS clean; 2 h 57 min"
 closure,2026-12-23,f5c54e1,final,0.543,0.000,-0.025,,0,503234,71277,"--only rebuilt,slack,clocks,electrical on the closing build: rebuilt passes, the three failing checks all pending"
+clock_wires,2026-12-23,uncommitted,cts,0.184,0.000,0.022,,,493962,68502,"t4a from run closure's placement: repeaters on 17 clock nets, read clock chains from gate to clk1, leaves of 20 within 120 um, hold at ss tt ff"
+clock_wires,2026-12-23,uncommitted,route_global,-0.082,-0.082,0.051,0,,504428,71033,"t4a: 0 slew misses; clock pin slew at tt 176 ps on 3 pins of one leaf 609 um wide"
+clock_wires,2026-12-23,1a3bbcb,cts,0.184,0.000,0.022,,,494298,68542,"t4b: branch registers grouped into leaf clusters"
+clock_wires,2026-12-23,1a3bbcb,route_global,-0.008,-0.008,0.051,0,,504943,71116,"t4b: 0 slew misses, clock report passes, clock pin slew at tt 138 ps with global route parasitics"
+floorplan_channel,2026-12-23,uncommitted,route_global,0.026,0.000,0.032,0,,504982,70939,"narrow gaps 70 um, LS0 30 um from the west edge, four threads: 0 slew misses, worst SRAM input slew 0.311 ns; 1 capacitance miss (CS4 dout1[3]); pix_clk spread 1.015 ns at ss fails our clock report"
+eco_resize,2026-12-23,uncommitted,eco,0.667,0.000,0.031,,,506870,71324,"ECO on run closure2's routing, six threads: drivers of slow data nets resized; 16 slew misses to 1 (LS0 clk0, 1.32 ns)"

@@ -1,0 +1,60 @@
+Run floorplan_channel: a channel west of LS0
+=============================================
+
+A trial of the floorplan, placement, clock tree and global route stages on
+four threads, with the flow of commit 1a3bbcb and one change: narrow gaps of
+70 um in place of 100 um, so that the macro row starts 30 um from the core's
+west edge. Synthesis is run closure2's. It was judged at global route and
+not routed further.
+
+Cause
+-----
+
+LS0 stands flush with the core's west edge, with its port 0 pins
+(``clk0``, ``addr0``, ``din0``, ``wmask0``, ``csb0``, ``web0``) facing the
+10 um strip between the macro and the die edge. The strip has no rows, so
+the buffers at those pins are legalized into the corner north of the macro,
+and their wires crowd the strip. In run closure2 the router took the write
+clock the long way round, 2 mm from the repeater north of LS0, under the
+macro and up the strip::
+
+    met1 262.2 1559.4 717.6 1566.3
+    met2 710.7 1083.3 717.6 1566.3
+    met1 0.0 1097.1 655.5 1104.0
+    met2 0.0 1097.1 6.9 1518.0
+    met3 0.0 1511.1 13.8 1518.0
+
+which gave ``u_line_store.line_memory[0].u_sram.u_macro/clk0`` 0.98 ns at
+ss with global route parasitics and 1.32 ns extracted. The same strip gave
+LS0's address pins the worst SRAM input slew of run closure (0.44 ns).
+
+Result at global route
+----------------------
+
+========================================= ============ =================
+Global route                              closure2     floorplan_channel
+========================================= ============ =================
+setup WNS at ss                           +0.063 ns    +0.026 ns
+hold, ss tt ff                            +0.049 ns    +0.032 ns
+overflow                                  0            0
+slew misses                               1 (LS0 clk0) 0
+capacitance misses                        0            1 (CS4 ``dout1[3]``, 0.08 pF)
+worst SRAM input slew                     0.476 ns     0.311 ns
+clock pin slew at tt                      not run      141 ps
+``pix_clk`` spread at ss / ff             not run      1.015 / 0.384 ns
+========================================= ============ =================
+
+The channel cures the strip: no slew miss and a third less slew at the
+macro inputs. It is not taken yet, for two faults seen here:
+
+* The ``pix_clk`` spread fails our clock report (1.015 ns at ss against
+  0.8). Statistics and coefficient store registers arrive up to 5.87 ns,
+  later than the balance target of 5.255 ns. Balancing delays only early
+  leaves, and the repeater chains on long branches make some leaves late.
+* The router detoured the CS4 ``dout1[3]`` wire to its capture register,
+  which is fixed against the pin (0.08 pF against the macro's 27.6 fF). An
+  earlier trial of the tree stage showed the same kind of detour on CS4
+  ``dout1[12]``, and run closure did not.
+
+The four-thread run does not repeat the eight-thread flow exactly, so these
+figures judge the idea only.
