@@ -43,4 +43,10 @@ clock_wires,2026-12-23,uncommitted,route_global,-0.082,-0.082,0.051,0,,504428,71
 clock_wires,2026-12-23,1a3bbcb,cts,0.184,0.000,0.022,,,494298,68542,"t4b: branch registers grouped into leaf clusters"
 clock_wires,2026-12-23,1a3bbcb,route_global,-0.008,-0.008,0.051,0,,504943,71116,"t4b: 0 slew misses, clock report passes, clock pin slew at tt 138 ps with global route parasitics"
 floorplan_channel,2026-12-23,uncommitted,route_global,0.026,0.000,0.032,0,,504982,70939,"narrow gaps 70 um, LS0 30 um from the west edge, four threads: 0 slew misses, worst SRAM input slew 0.311 ns; 1 capacitance miss (CS4 dout1[3]); pix_clk spread 1.015 ns at ss fails our clock report"
-eco_resize,2026-12-23,uncommitted,eco,0.667,0.000,0.031,,,506870,71324,"ECO on run closure2's routing, six threads: drivers of slow data nets resized; 16 slew misses to 1 (LS0 clk0, 1.32 ns)"
+eco_resize,2026-12-23,fab7d82,eco,0.667,0.000,0.031,,,506870,71324,"ECO on run closure2's routing, six threads: drivers of slow data nets resized; 16 slew misses to 1 (LS0 clk0, 1.32 ns)"
+closure2,2026-12-23,1a3bbcb,place_global,0.964,0.000,0.052,,,468028,66793,"clean checkout, make signoff on eight threads"
+closure2,2026-12-23,1a3bbcb,cts,0.463,0.000,0.014,,,495097,68566,"37 clock repeaters on 20 nets, hold at ss tt ff"
+closure2,2026-12-23,1a3bbcb,route_global,0.063,0.000,0.049,0,,506199,71070,"1 slew miss (LS0 clk0 0.98 ns), no capacitance miss"
+closure2,2026-12-23,1a3bbcb,route_detail,,,,,0,,,"49 min, clean after seven iterations; antennas 130, 4, 0 nets"
+closure2,2026-12-23,1a3bbcb,eco,0.667,0.000,0.029,,0,506862,71324,"extracted, ss tt ff; 2 hold buffers, 16 slew misses left"
+closure2,2026-12-23,1a3bbcb,final,0.593,0.000,0.030,,0,506862,71324,"sign-off: SIGNOFF FAIL, 28 passed, electrical failed (LS0 clk0 1.322 ns, 15 pins at 0.758 ns); hold tt +0.085 ns, clock pin slew 122 ps; own checks pass; 3 h 2 min"
