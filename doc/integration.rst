@@ -7,16 +7,20 @@ register port on reg_clk, and it is handed over as the abstract, a timing
 model for each corner, the netlist, the parasitics and the functional
 constraints (Chiayi-DE detail enhancer: specification, Hand-off views).
 
-Every figure comes from run closure, which rebuilt the block from a clean
-checkout of commit 9ddf553 with ``make signoff``: the flow to GDS and the
-views, the full sign-off and our own checks. Some figures come from its
-reports and sign-off, the others from timing sessions of our own on its final
-database and hand-off views. Each is given once, in a table, with its source
-beside it.
+The figures come from run closure2, which rebuilt the block from a clean
+checkout of commit 1a3bbcb with ``make signoff``: the flow to GDS and the
+views, the full sign-off and our own checks. Most come from its reports and
+sign-off, and the model figures from its hand-off views. The comparison of the
+models with the flat database and the session with ideal clocks were not
+repeated on it, and those two are from run closure (commit 9ddf553), as
+marked where they stand. Each figure is given once, in a table, with its
+source beside it.
 
-The block is not signed off. The sign-off of run closure fails on a hold miss
-at tt and on the clock and electrical items listed at the end of these notes,
-and the top will see each of them.
+The block is not signed off. The sign-off of run closure2 fails on the
+electrical check alone, on the slew at the write clock pin of LS0 and on two
+data nets (listed at the end of these notes), and the top will see both. Every
+other check of the sign-off passes, hold at tt and the clock pin slew at tt
+among them, and so do our own checks.
 
 Outline and placement
 ---------------------
@@ -27,7 +31,7 @@ placed upright (R0). A flipped or rotated block would move its pin edges and
 turn its supply straps, and it has not been tried.
 
 ============================== ==============================================
-Item                           Value (run closure, hand-off abstract)
+Item                           Value (run closure2, hand-off abstract)
 ============================== ==============================================
 size                           3253.12 x 1626.56 um (5,291,395 um2)
 site grid                      unithd, 0.46 x 2.72 um: 7,072 sites by 598 rows
@@ -87,7 +91,7 @@ diffusion 0.891 um2        every output (55)
 none                       ``cfg_wdata[31:16]``, which are not read
 ========================== =================================================
 
-These are the areas of the hand-off abstract of run closure. The abstract
+These are the areas of the hand-off abstract of run closure2. The abstract
 states no ``ANTENNAPARTIALMETALAREA``, so the top's antenna check sees only its
 own metal against these gate areas.
 
@@ -99,7 +103,7 @@ the block, and each net has 59 of them. The block joins them to its met4
 straps and to the met4 supply pins of the macros.
 
 ============================== ==============================================
-Item                           Value (run closure, hand-off abstract)
+Item                           Value (run closure2, hand-off abstract)
 ============================== ==============================================
 direction                      horizontal, x 0 to 3253.12 um
 width                          1.6 um
@@ -159,17 +163,18 @@ block's clock pins, taken midway between the early and late arrival, so the
 ================================ ================ ================ ================
 Clock pins                       ss, min to max   tt, min to max   ff, min to max
 ================================ ================ ================ ================
-``pix_clk`` registers            4.553 to 5.279   2.564 to 2.954   1.705 to 1.931
-pixel input registers            4.655 to 4.919   2.634 to 2.787   1.760 to 1.865
-pixel output registers           4.843 to 4.847   2.722 to 2.732   1.810 to 1.813
-SRAM write clocks (clk0)         4.855 to 6.344   2.761 to 3.536   1.840 to 2.317
-SRAM read clocks (clk1)          6.770 to 7.849   3.794 to 4.413   2.516 to 2.902
-``reg_clk`` registers            1.259 to 1.300   0.711 to 0.736   0.484 to 0.502
+``pix_clk`` registers            4.697 to 5.277   2.651 to 2.992   1.778 to 1.999
+pixel input registers            4.697 to 4.975   2.651 to 2.821   1.778 to 1.883
+pixel output registers           4.943 to 5.024   2.794 to 2.837   1.872 to 1.902
+SRAM write clocks (clk0)         5.558 to 6.705   3.139 to 3.785   2.089 to 2.519
+SRAM read clocks (clk1)          6.904 to 7.610   3.870 to 4.264   2.571 to 2.811
+``reg_clk`` registers            1.256 to 1.306   0.711 to 0.741   0.484 to 0.506
 ================================ ================ ================ ================
 
-These are from our clock report on the final database of run closure with
-the flow's extracted parasitics, in ns. The report fails there on the clock
-pin slew at tt, which is listed with the open items at the end.
+These are from our clock report on the final database of run closure2 with
+the flow's extracted parasitics, in ns. The report passes there, and the
+worst clock pin slew at tt is 121.7 ps at a ``pix_clk`` pin, under the 150 ps
+limit.
 
 The timing models count every arc from the block's clock pin, so the whole
 insertion is inside each setup, hold and clock-to-output figure. They also
@@ -179,11 +184,11 @@ carry the spread of each tree as its ``min_clock_tree_path`` and
 ========== ============== ============== ==============
 Model      ss, min to max tt, min to max ff, min to max
 ========== ============== ============== ==============
-pix_clk    4.51 to 7.81   2.56 to 4.41   1.70 to 2.90
-reg_clk    1.22 to 1.26   0.71 to 0.73   0.48 to 0.50
+pix_clk    4.66 to 7.57   2.64 to 4.26   1.78 to 2.81
+reg_clk    1.22 to 1.27   0.71 to 0.74   0.48 to 0.51
 ========== ============== ============== ==============
 
-These are the rising-edge values of the hand-off models of run closure, in
+These are the rising-edge values of the hand-off models of run closure2, in
 ns.
 
 The models were written with a 0.15 ns transition at each clock pin and no
@@ -202,8 +207,8 @@ the mean clock arrival at the block's registers, the midpoint of the early and
 late arrival, averaged over the registers of the clock (Chiayi-DE detail
 enhancer: specification, Clock trees). In the hand-off SDC each delay refers to
 the clock pin of the register nearest that mean (``-reference_pin``):
-``u_regression.h1_pipe[1][8]`` for ``pix_clk`` and
-``u_control.u_register_port.staging_bypass`` for ``reg_clk`` in run closure.
+``u_regression.v12_v12_high_17[13]`` for ``pix_clk`` and
+``u_control.u_register_port.forced`` for ``reg_clk`` in run closure2.
 
 ============================ =========== =========== ============
 Ports                        Input max   Output max  Min, both
@@ -222,11 +227,11 @@ The mean arrivals that the sign-off measured are:
 ========== ========= ========= =========
 Clock      ss        tt        ff
 ========== ========= ========= =========
-pix_clk    4.862     2.729     1.812
-reg_clk    1.284     0.726     0.495
+pix_clk    4.952     2.779     1.855
+reg_clk    1.285     0.727     0.496
 ========== ========= ========= =========
 
-These come from the sign-off of run closure, in ns.
+These come from the sign-off of run closure2, in ns.
 
 In the terms of the timing model, whose arcs start at the block's clock pin,
 with T the period and M the mean arrival:
@@ -242,24 +247,25 @@ beside the pin's own capacitance, worst pin of each group, in ns:
 =================== ============================ =========== ===========
 Ports               Figure                       ss          ff
 =================== ============================ =========== ===========
-pixel input         setup                        1.146       0.119
-pixel input         hold                         3.308       1.293
-pixel output        clock to output, latest      7.915       2.804
-pixel output        clock to output, earliest    6.370       2.332
-register input      setup                        4.198       1.260
-register input      hold                         0.612       0.301
-register output     clock to output, latest      2.929       1.042
-register output     clock to output, earliest    2.407       0.873
+pixel input         setup                        0.997       0.028
+pixel input         hold                         3.321       1.323
+pixel output        clock to output, latest      8.134       2.907
+pixel output        clock to output, earliest    6.544       2.424
+register input      setup                        4.623       1.411
+register input      hold                         0.638       0.311
+register output     clock to output, latest      2.846       1.028
+register output     clock to output, earliest    2.399       0.874
 =================== ============================ =========== ===========
 
-These were read from the hand-off models of run closure. The worst pins are
-``pix_in_valid``, ``pix_in_data[9]``, ``pix_out_data[9]``, ``pix_out_sof``,
-``cfg_addr[6]``, ``cfg_wdata[11]`` (ss) and ``cfg_wdata[13]`` (ff),
+These were read from the hand-off models of run closure2. The worst pins are
+``pix_in_valid``, ``pix_in_valid`` (ss) and ``pix_in_data[0]`` (ff),
+``pix_out_data[9]``, ``pix_out_eol``, ``cfg_addr[6]``, ``cfg_wdata[12]``,
 ``cfg_rdata[30]`` and ``cfg_rdata[1]``, in the order of the rows.
 
-The table below sets each model against the budgets, with the SDC's
+The table below is from run closure and was not repeated on run closure2.
+It sets each model of run closure against the budgets, with the SDC's
 uncertainty (0.38 ns setup, 0.05 ns hold), and gives beside it the block's own
-port slack on its flat final database under its own SDC:
+port slack on the flat final database of that run under its own SDC:
 
 =================== ============= ============= ============= =============
 Ports               ss, model     ss, flat      ff, model     ff, flat
@@ -272,9 +278,11 @@ register output     17.98 / 1.07  17.89 / 1.01  19.07 / 0.33  19.06 / 0.29
 =================== ============= ============= ============= =============
 
 The model columns come from an OpenSTA session on the hand-off models of run
-closure with propagated clocks and the means above. The flat columns come
-from an OpenROAD session on its final database with the flow's extracted
-parasitics and ``constraints/func.sdc``. All slacks are in ns.
+closure with propagated clocks and that run's mean arrivals (4.862 and
+1.812 ns for ``pix_clk``, 1.284 and 0.495 ns for ``reg_clk``, at ss and ff).
+The flat columns come from an OpenROAD session on its final database with the
+flow's extracted parasitics and ``constraints/func.sdc``. All slacks are in
+ns.
 
 Every budget is met in both. Note that the models are more optimistic than the
 flat analysis in every row, most of all for pixel input setup at ss. We read
@@ -308,13 +316,12 @@ every group of a clock meets its budgets:
 ========= ================= ================= =================
 Clock     ss                tt                ff
 ========= ================= ================= =================
-pix_clk   3.335 to 6.029    1.993 to 3.492    1.333 to 2.282
-reg_clk   0.633 to 2.357    0.443 to 1.270    0.339 to 0.823
+pix_clk   3.345 to 6.202    2.015 to 3.600    1.363 to 2.374
+reg_clk   0.658 to 2.349    0.458 to 1.265    0.350 to 0.824
 ========= ================= ================= =================
 
-These are from the acceptance run on the hand-off views of run closure, in
-ns, and the run inside its ``make signoff`` gave the same. It passed on the
-layout items as well: the frozen outline, every pin on its edge and layer,
+These are from the acceptance run inside the ``make signoff`` of run
+closure2, on its hand-off views, in ns. It passed on the layout items as well: the frozen outline, every pin on its edge and layer,
 the pin order, and the antenna areas on every pin that has a cell on its net.
 
 The block's own registers lie inside each range (insertion table above). The
@@ -343,7 +350,7 @@ Item                            Value
 =============================== ==================================================
 L on the nominal raster         2 x 1440 + 46 = 2926 clocks (36.9 us at 12.626 ns)
 measured on the bench           2926 clocks, spread 0 (sign-off of run
-                                closure, ``+test=workload``)
+                                closure2, ``+test=workload``)
 =============================== ==================================================
 
 The neighbour downstream delays chroma and sync by the same L clocks. Because
@@ -442,25 +449,26 @@ Scan
 ----
 
 The chains were stitched in the layout and every chain passed our scan flush
-on the final netlist of run closure:
+on the final netlist of run closure2:
 
-========== ========== ========= =========================
-Chains     Clock      Length    Scan flush, run closure
-========== ========== ========= =========================
+========== ========== ========= ==========================
+Chains     Clock      Length    Scan flush, run closure2
+========== ========== ========= ==========================
 0 to 6     pix_clk    755 each  passed
 7          reg_clk    126       passed
-========== ========== ========= =========================
+========== ========== ========= ==========================
 
-=================================== ============================
-Shift mode, sign-off of run closure Slack
-=================================== ============================
-setup at ss                         +5.91 ns
-hold at ff                          +0.030 ns
-hold at tt                          -0.025 ns (miss)
-=================================== ============================
+==================================== ============================
+Shift mode, sign-off of run closure2 Slack
+==================================== ============================
+setup at ss                          +6.05 ns
+hold at ff                           +0.030 ns
+hold at tt                           +0.085 ns
+==================================== ============================
 
-The shift mode times the same path as the functional mode, so its hold miss
-at tt is the one on an SRAM read address listed at the end of these notes.
+The shift mode finds the same worst hold paths as the functional mode. At tt
+that is a path into the read address of CS4 (``addr1[4]``), which rests on
+the SRAM's typical view.
 
 ``scan_mode`` at 1 bypasses the reset synchronizers, so the reset ports act
 directly, and ``scan_en`` at 1 makes every chain shift by one bit per rising
@@ -487,13 +495,13 @@ again, as at power-up, before functional use.
 
 Capture, ATPG patterns and fault coverage are not covered by anything here.
 The scan enable drives every scan flop and clock gate through a buffer tree
-that the flow builds after global placement, and in run closure no pin of
+that the flow builds after global placement, and in run closure2 no pin of
 that tree is over the slew limit.
 
 Power
 -----
 
-Power is from the sign-off of run closure. It was computed at tt on the
+Power is from the sign-off of run closure2. It was computed at tt on the
 activity of the bench's workload run, two 1280 x 8 frames at the nominal line
 period, with the sign-off's own extraction. Our
 sign-off configuration adds an assumed 5 mW to each macro on top of the power
@@ -502,13 +510,13 @@ in its Liberty view.
 =================================== ===========================
 Figure                              Value
 =================================== ===========================
-total                               128.7 mW
-cells and macros from Liberty       93.7 mW
+total                               131.1 mW
+cells and macros from Liberty       96.1 mW
 assumed for the SRAMs, 7 x 5 mW     35.0 mW
 SRAMs in total                      65.8 mW
-clock network                       16.9 mW
+clock network                       19.2 mW
 leakage                             0.12 mW
-supply current, each rail           about 72 mA
+supply current, each rail           about 73 mA
 =================================== ===========================
 
 The static IR drop is that of the block alone, fed at every met5 pin shape as
@@ -523,7 +531,7 @@ vccd1    0.842 mV (0.047%)  53.2 mV (2.95%)
 vssd1    0.842 mV (0.047%)  53.2 mV (2.95%)
 ======== ================== ==========================
 
-The drop was measured by the sign-off of run closure. As said under Supply,
+The drop was measured by the sign-off of run closure2. As said under Supply,
 it holds only if the top's met5 lands on the straps along their length.
 
 Estimates and open items
@@ -535,41 +543,45 @@ that includes a macro arc rests on that view and is an estimate:
 * the SRAM power with its assumed part, and so the total power and the IR
   drop,
 * every timing path through a macro, among them the block's worst setup at
-  tt and ff (SRAM read data into the capture registers) and its worst hold at
-  ss and tt (SRAM read address pins),
+  ff (SRAM read data into a capture register) and its worst hold at tt (an
+  SRAM read address pin),
 * every model arc that passes through a macro (the models say so in their
   comment attribute).
 
 None of the port figures above passes through a macro. The worst port paths
 start or end at registers of the control unit and the reconstruction.
 
-The sign-off of run closure ends in SIGNOFF FAIL. Its timing and electrical
-items stand as below, and the top will see the four that fail:
+The sign-off of run closure2 ends in SIGNOFF FAIL, with 28 checks passed and
+the electrical check failed. Its timing and electrical items stand as below,
+and the top will see the two that fail:
 
 ===================================== ============== ==============================
-Item (sign-off of run closure)        Limit          Measured
+Item (sign-off of run closure2)       Limit          Measured
 ===================================== ============== ==============================
-hold at tt                            0 ns           -0.025 ns, one path into the
-                                                     read address of CS4
-                                                     (``addr1[7]``)
-slew at ss                            0.75 ns        17 pins over, worst 1.42 ns
-slew at tt                            0.75 ns        3 pins over, worst 0.89 ns
-clock pin slew at tt                  150 ps         165.9 ps, 215 of 5,411 pins
-                                                     over
+slew at ss                            0.75 ns        16 pins over, worst 1.322 ns
+                                                     at the LS0 write clock
+                                                     (``clk0``)
+slew at tt                            0.75 ns        1 pin over, 0.913 ns at the
+                                                     LS0 write clock
+hold at tt                            0 ns           met, +0.085 ns
+clock pin slew at tt                  150 ps         met, 121.7 ps, none of 5,411
+                                                     pins over
 capacitance at ss                     Liberty limits met, no pin over
-port registers from the mean at ss    0.5 ns         met, 0.305 ns, none of 159
+port registers from the mean at ss    0.5 ns         met, 0.275 ns, none of 159
                                                      over
 ===================================== ============== ==============================
 
-The hold miss at tt is not on the sign-off's pending list, which is why the
-run fails rather than stays open. The flow repairs hold at ss and ff only, so
-it never saw this path, and the figure rests on the SRAM's typical view. The
-worst slew at both corners is on one net, driven by a buf_2 that repair
-placed 0.88 mm from its load (``wire14830`` to ``place10109``). The other
-pins over at ss are on the leaf clock nets that feed the capture clock gate
-and the read clock delay cells of CS3 and CS4, and on the write clock of CS1,
-which is just over the limit. Two rows of the pending list, capacitance and the
-port registers, no longer fail and must be removed.
+The write clock pin of LS0 is on the side of the macro that faces the 10 um
+strip between the macro and the die edge. The router reached it through that
+strip after taking the clock net about 2 mm round the macro, and the slew at
+the pin is that of the long wire at both corners. The other 15 pins over at ss
+are on two data nets of the coefficient store, the nets that feed the
+``csb0`` and ``addr1[8]`` input buffers of CS4, each at 0.758 ns, just over
+the limit. The item was not on the sign-off's pending list when run closure2
+ran, which is why the run fails rather than leaving it open, and it is on that
+list now. The flow now repairs hold at tt as well, so hold is met at every
+corner. The worst hold path at tt still ends on an SRAM read address and rests
+on the SRAM's typical view.
 
 The models also list ``vccd1`` and ``vssd1`` as signal inputs with no
 capacitance and no arcs, while the hand-off netlist has no supply ports. The

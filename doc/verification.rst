@@ -536,6 +536,11 @@ pins (sign-off: 303.27 ps on 168 of 5,411, with its own extraction; with the
 sign-off's typical SPEF the report gives 168), and a ``pix_clk`` spread of
 1.313 ns at ss (sign-off clock_skew_ns 1.3137) and 0.478 ns at ff.
 
+On the final database of run closure2 with all three SPEF files the report
+passes: 121.7 ps at tt at the worst ``pix_clk`` pin, a ``pix_clk`` spread of
+0.580 ns at ss and 0.221 ns at ff, and the latest register at 5.28 ns at ss
+(sign-off: clock_slew_ps 121.7, port skew 0.275 ns).
+
 Figures on the final database with extracted parasitics (run route_final), in
 ns, ss and ff:
 

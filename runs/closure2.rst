@@ -92,7 +92,15 @@ The electrical class stays open, now on one cause and one data fault:
   runs/eco_resize.rst mends both on this run's routing, and is committed
   after this run, so it has not yet been through a clean run.
 
-signoff/pending lists the item with these causes. The figures of the README
+signoff/pending lists the item with these causes. A partial run on the
+closing build at commit 06c0cee, ``signoff run signoff/chiayi_de.toml --only
+electrical,rebuilt`` with its own output folder, gives::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    SIGNOFF PARTIAL chiayi_de (not signed off): 1 passed; open: electrical; ...
+
+so with the pending row every failing item of the full run is open, and the
+full verdict would be SIGNOFF OPEN. The full run was not repeated. The figures of the README
 come from this run. The ECO stage's log of the run was overwritten later
 when a make target was started in the clone by mistake; the lines quoted
 here were read from it before.

@@ -50,3 +50,5 @@ closure2,2026-12-23,1a3bbcb,route_global,0.063,0.000,0.049,0,,506199,71070,"1 sl
 closure2,2026-12-23,1a3bbcb,route_detail,,,,,0,,,"49 min, clean after seven iterations; antennas 130, 4, 0 nets"
 closure2,2026-12-23,1a3bbcb,eco,0.667,0.000,0.029,,0,506862,71324,"extracted, ss tt ff; 2 hold buffers, 16 slew misses left"
 closure2,2026-12-23,1a3bbcb,final,0.593,0.000,0.030,,0,506862,71324,"sign-off: SIGNOFF FAIL, 28 passed, electrical failed (LS0 clk0 1.322 ns, 15 pins at 0.758 ns); hold tt +0.085 ns, clock pin slew 122 ps; own checks pass; 3 h 2 min"
+closure2,2026-12-23,06c0cee,final,0.593,0.000,0.030,,0,506862,71324,"--only electrical,rebuilt on the closing build: rebuilt passes, electrical open (pending)"
+ci_clone3,2026-12-23,fd42603,place_global,0.872,0.000,0.051,,,467746,66740,"fresh clone, empty HOME, .ci/run: passed in 34.1 min beside a four-thread clock tree trial; global placement 1,549 s on six threads"

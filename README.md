@@ -13,55 +13,57 @@ same sources.
 
 ![Routed layout](runs/layout_routed.png)
 
-*Final layout of run closure: seven SRAMs (dark red), standard cells
+*Final layout of run closure2: seven SRAMs (dark red), standard cells
 coloured by unit (statistics green, regression orange, reconstruction white,
 coefficient store violet, control yellow in the register-port gap), pins in
 yellow.*
 
 The block is **not signed off**. One `make signoff` from a clean checkout
-(run closure, commit 9ddf553, 2 h 57 min on eight threads) took it to GDS and
-the hand-off views. The sign-off command passed 25 checks, DRC and LVS among
-them, and failed three on items that now stand in `signoff/pending` with
-their figures: hold at tt on one SRAM address pin, clock pin slew at tt, and
-17 slew pins (runs/closure.rst). Release 1.0 is made from this database with
-those items open.
+(run closure2, flow of commit 1a3bbcb, 3 h 2 min on eight threads) took it to
+GDS and the hand-off views. The sign-off command passed 28 checks, DRC, LVS,
+timing at every corner and the clock checks among them, and failed one, the
+electrical class, on the write clock pin of one SRAM (LS0 ``clk0``, 1.322 ns
+at ss against 0.75 ns) and 15 pins of two data nets at 0.758 ns. That item
+stands in `signoff/pending` with its cause (runs/closure2.rst). Our own
+checks all passed. Release 1.1 is made from this database with that item
+open.
 
 ## Targets and results
 
-The RTL is frozen at commit 2c1e283. Layout figures come from run closure
-(flow of commit 9ddf553, runs/closure.rst), whose sign-off report is renewed
+The RTL is frozen at commit 2c1e283. Layout figures come from run closure2
+(flow of commit 1a3bbcb, runs/closure2.rst), whose sign-off report is renewed
 in `runs/signoff.csv`. Figures that include an SRAM arc are estimates, since
 the sky130 macro has a typical Liberty view only.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, extracted | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.543 ns in func, +5.91 ns in shift | closure (slack) |
-| Hold at ff_n40C_1v95, extracted | 50 ps uncertainty | +0.030 ns, both modes | closure (slack) |
-| Hold at tt_025C_1v80 | 50 ps uncertainty | **-0.025 ns** on 1 of 11,183 endpoints (CS4 addr1[7]), estimate | closure (slack), pending |
-| Slew, capacitance | SDC 0.75 ns, Liberty limits | **17 pins over slew at ss** (worst 1.416 ns), 3 at tt; no capacitance miss | closure (electrical), pending |
-| Clock pin slew at tt | 150 ps | **166 ps**, 215 of 5,411 pins over | closure (clocks), pending |
-| Port registers against the clock's mean arrival | 0.5 ns (with macros) | 0.305 ns at ss | closure (clocks) |
-| pix_clk spread at our registers | 0.8 ns at ss, 0.35 ns at ff | 0.726 ns, 0.226 ns | closure (clock report) |
-| SRAM capture clock ahead of the macro's read clock | 0.2 ns at every corner | passes at ss and ff | closure (capture order) |
-| Throughput | 1 pixel per clock | 1.000 | closure (bench, workload) |
-| Latency | (R+1) line times + D, D at most 48 | 2 x 1440 + 46 = 2926 clocks, spread 0 | closure (bench, workload) |
+| Setup at ss_100C_1v60, extracted | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.593 ns in func, +6.04 ns in shift | closure2 (slack) |
+| Hold at ff_n40C_1v95, extracted | 50 ps uncertainty | +0.030 ns, both modes | closure2 (slack) |
+| Hold at tt_025C_1v80 | 50 ps uncertainty | +0.085 ns, both modes (estimate, SRAM address path) | closure2 (slack) |
+| Slew, capacitance | SDC 0.75 ns, Liberty limits | **16 pins over slew at ss** (worst 1.322 ns, LS0 clk0), 1 at tt; no capacitance miss | closure2 (electrical), pending |
+| Clock pin slew at tt | 150 ps | 122 ps, 0 of 5,411 pins over | closure2 (clocks) |
+| Port registers against the clock's mean arrival | 0.5 ns (with macros) | 0.275 ns at ss | closure2 (clocks) |
+| pix_clk spread at our registers | 0.8 ns at ss, 0.35 ns at ff | 0.580 ns, 0.221 ns | closure2 (clock report) |
+| SRAM capture clock ahead of the macro's read clock | 0.2 ns at every corner | passes at ss and ff (and at tt in the tree stage) | closure2 (capture order) |
+| Throughput | 1 pixel per clock | 1.000 | closure2 (bench, workload) |
+| Latency | (R+1) line times + D, D at most 48 | 2 x 1440 + 46 = 2926 clocks, spread 0 | closure2 (bench, workload) |
 | Window radius | 1 or 2, the one nearest 37,000 cells | 1 (40,336 cells against 46,043 at radius 2) | synth_radius |
-| Cells | 37,000 planned, 74,000 ceiling | 62,782 after synthesis for delay, 71,277 placed | closure (size, placement) |
-| Utilization (cells and macros over the core, before taps) | 46% | 46.08% | closure (check_floorplan) |
-| Outline | rectangle, W = 2H, frozen at RTL freeze | 3253.12 x 1626.56 um (5,291,395 um2) | closure (goals) |
-| Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | closure (check_floorplan, accept) |
-| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4, no router violation, DRC and LVS clean | closure (routing, drc, lvs) |
-| IR drop | 3% per rail at 5 mW a macro | 0.047% (0.84 mV), fed at the block's met5 pins | closure (ir) |
-| Power | none stated | 128.7 mW at tt on the workload, 65.8 mW of it in the SRAMs (estimate) | closure (power) |
-| Bench on RTL, both kits | every run passes | 11 of 11 | closure (bench) |
-| Bench on netlists | every run, three random starts and all ones | passes on the sky130 synthesized and layout netlists and the IHP synthesized netlist | closure (gatesim) |
-| Equivalence | RTL, synthesized and layout netlists | passes in func (scan held off) | closure (equiv, rtl) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | closure (mutants) |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | closure (coverage) |
-| Scan | 8 chains, flushed | 7 x 755 on pix_clk, 126 on reg_clk, every chain passes | closure (scan flush) |
-| Four-state after reset | no unknown control output | 0 of 412 checks, RTL and layout netlist | closure (four-state) |
-| Hand-off views as the top reads them | edges, outline, pin order, antenna areas, budgets | ACCEPT PASS at ss, tt and ff | closure (accept) |
-| CI | 20 minutes | 27.6 min from a fresh clone beside the closing run, flow the critical path | ci_clone |
+| Cells | 37,000 planned, 74,000 ceiling | 62,782 after synthesis for delay, 71,324 placed | closure2 (size, placement) |
+| Utilization (cells and macros over the core, before taps) | 46% | 46.08% | closure2 (check_floorplan) |
+| Outline | rectangle, W = 2H, frozen at RTL freeze | 3253.12 x 1626.56 um (5,291,395 um2) | closure2 (goals) |
+| Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | closure2 (check_floorplan, accept) |
+| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4, no router violation, DRC and LVS clean | closure2 (routing, drc, lvs) |
+| IR drop | 3% per rail at 5 mW a macro | 0.047% (0.84 mV), fed at the block's met5 pins | closure2 (ir) |
+| Power | none stated | 131.1 mW at tt on the workload, 65.8 mW of it in the SRAMs (estimate) | closure2 (power) |
+| Bench on RTL, both kits | every run passes | 11 of 11 | closure2 (bench) |
+| Bench on netlists | every run, three random starts and all ones | passes on the sky130 synthesized and layout netlists and the IHP synthesized netlist | closure2 (gatesim) |
+| Equivalence | RTL, synthesized and layout netlists | passes in func (scan held off) | closure2 (equiv, rtl) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | closure2 (mutants) |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | closure2 (coverage) |
+| Scan | 8 chains, flushed | 7 x 755 on pix_clk, 126 on reg_clk, every chain passes | closure2 (scan flush) |
+| Four-state after reset | no unknown control output | 0 of 412 checks, RTL and layout netlist | closure2 (four-state) |
+| Hand-off views as the top reads them | edges, outline, pin order, antenna areas, budgets | ACCEPT PASS at ss, tt and ff | closure2 (accept) |
+| CI | 20 minutes | **34.1 min** from a fresh clone beside a four-thread trial (27.6 min at commit 9ddf553); global placement took 26 of it | ci_clone3 |
 
 ## Closed and open
 
@@ -78,25 +80,28 @@ Closed:
 * Constraints for the func and shift modes, and our flow from synthesis to
   GDS and the hand-off views, including the ECO stage, run end to end by one
   `make signoff` from a clean checkout.
-* The clock tree's port skew (0.581 to 0.305 ns) and every capacitance miss
-  (20 to 0) were closed by the flow changes of runs/clock_balance.rst, and
-  the slew misses fell from 1,432 to 17.
+* The clock tree's port skew (0.581 to 0.275 ns), every capacitance miss,
+  hold at tt (-0.025 to +0.085 ns) and the clock pin slew at tt (303 to
+  122 ps) were closed by the flow changes of runs/clock_balance.rst and
+  runs/clock_wires.rst. The slew misses fell from 1,432 to 16.
 * The LEF abstract carries antenna areas, and the released views pass our
   acceptance run at every corner.
 
 Open, each listed in `signoff/pending` with its figure:
 
-* Hold at tt: -0.025 ns on one path into the CS4 read address. The flow
-  repairs hold at ss and ff only, where it passes, and the arc is an estimate
-  on the macro's typical view.
-* Clock pin slew at tt: 166 ps against 150 ps on 215 pins, on leaves of up to
-  30 registers behind one clkbuf_16, which were sized with placement
-  estimates. Our clock report fails on the same figure.
-* Slew: 17 pins at ss, the capture gate clocks of CS3 and CS4 (their net also
-  carries the first read clock delay cell at the macro's clk1 pin) and one
-  data net at 1.416 ns.
-* CI takes 27.6 minutes against the aim of 20. The tests now run beside the
-  flow, and the flow through global placement is the critical path.
+* Slew: the LS0 write clock pin (``clk0``) at 1.322 ns at ss and 0.913 ns at
+  tt. LS0 stands flush with the core's west edge, and its port 0 pins face
+  the 10 um strip to the die edge, which the wires of its other port 0 pins
+  crowd, so the router took the clock 2 mm round the macro. A channel west
+  of LS0 removed the miss at global route in a trial, but broke the
+  ``pix_clk`` spread (runs/floorplan_channel.rst). Fifteen more pins on two
+  data nets at 0.758 ns are mended on the same routing by an ECO stage with
+  driver resizing (runs/eco_resize.rst), which is not in this release's flow
+  and has not been through a clean run.
+* CI took 34.1 minutes from a fresh clone at commit fd42603, measured
+  beside a four-thread trial, against the aim of 20. Global placement on six
+  threads is the critical path (26 minutes there, 16.5 on eight threads in
+  run closure2).
 * A sof inside a frame leaves the last old row and rows 0 to 2 of the new
   frame unspecified when fewer than 16 clocks separate them (specification,
   Outside the supported geometry). The RTL is frozen and the case is outside
@@ -109,14 +114,15 @@ Open, each listed in `signoff/pending` with its figure:
   a macro arc is an estimate.
 * The design is flat, so there is no flat-timing step across levels.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that carries this README, with the layout of run
-closure (flow of commit 9ddf553, RTL of commit 2c1e283). It is not signed off:
-the three items above stay open, so `signoff run --release` was not run.
-The views that the top receives are committed in `views/`, generated by
-`make views` and held equal to the rebuilt ones by the sign-off's rebuilt
-check (passed on run closure's build):
+Release 1.1 is the commit that carries this README, with the layout of run
+closure2 (flow of commit 1a3bbcb, which this commit's flow equals, RTL of
+commit 2c1e283). It replaces release
+1.0 (run closure). It is not signed off: the slew item above stays open, so
+`signoff run --release` was not run. The views that the top receives are
+committed in `views/`, generated by `make views` and held equal to the
+rebuilt ones by the sign-off's rebuilt check (passed in run closure2):
 
 | File | Contents |
 |---|---|
@@ -145,8 +151,8 @@ on the IHP reference. The layout: the flow through global placement, the
 early sign-off on the placed database, and our floorplan check with its
 failing examples. `make test` runs only the tests.
 
-The whole sign-off, from a clean checkout, takes about three hours (2 h 57 min in run closure)
-on eight threads:
+The whole sign-off, from a clean checkout, takes about three hours (3 h 2 min
+in run closure2) on eight threads:
 
     make signoff NUM_THREADS=8
 
