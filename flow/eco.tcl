@@ -44,6 +44,50 @@ proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# SLEW REPAIR
+# With only the SPEF loaded, repair_design sizes new buffers for no wire at
+# all (EST-0027): it left a buf_2 on 880 um at 1.42 ns, and on placement
+# estimates it saw none of the misses. The drivers of the nets that miss with
+# the extracted loads are therefore resized, one drive step at a time, and
+# the wires stay as they are. Clock nets and macro outputs are left alone.
+proc upsize_slow_drivers {margin} {
+  set file $::report_dir/eco_slew.rpt
+  report_check_types -max_slew -violators -digits 3 > $file
+  set in [open $file]
+  set drivers {}
+  foreach line [split [read $in] "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> name limit slew slack]} continue
+    # The SRAM pins' own 0.04 ns, which no cell meets, is held to the SDC's limit
+    set limit [expr {max($limit, $::eco_slew_limit_ns)}]
+    if {$slew <= $limit * (1 - $margin / 100.0)} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  close $in
+  set resized 0
+  foreach inst [dict keys $drivers] {
+    set master [get_property [get_cells $inst] ref_name]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} continue
+    set next ""
+    foreach cell [get_lib_cells */${base}_*] {
+      set name [get_name $cell]
+      if {![regexp "^${base}_(\[0-9\]+)\$" $name -> candidate] || $candidate <= $size} continue
+      if {[get_property $cell dont_use]} continue
+      if {$next eq "" || $candidate < [lindex $next 1]} { set next [list $name $candidate] }
+    }
+    if {$next eq ""} continue
+    replace_cell $inst [lindex $next 0]
+    incr resized
+  }
+  utl::info FLW 118 "ECO slew repair: $resized of [dict size $drivers] drivers of slow nets resized."
+  return $resized
+}
+
 # EXTRACTED SLACK
 extract_corners $build_dir/route_detail.odb
 set file $report_dir/eco.slack.rpt
@@ -65,15 +109,8 @@ while {($setup < 0 || $hold < 0 || $misses > 0) && $round < $eco_rounds} {
   incr round
   set before [placement_snapshot]
   global_route -start_incremental
-  # With only the SPEF loaded, repair_design sized new buffers for no wire at
-  # all (EST-0027) and left a buf_2 on 880 um at 1.42 ns. It therefore works
-  # on placement estimates, and the extracted loads are read back after it.
   if {$misses > 0} {
-    estimate_parasitics -placement
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    foreach corner $repair_corners {
-      read_spef -corner $corner $build_dir/eco_$corner.spef
-    }
+    upsize_slow_drivers $eco_slew_margin
   }
   if {$setup < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100
@@ -104,6 +141,7 @@ while {($setup < 0 || $hold < 0 || $misses > 0) && $round < $eco_rounds} {
     }
   }
   puts "eco round $round: [llength [lsort -unique $touched]] nets touched, $rerouted wires removed"
+  if {![llength $touched]} break
   global_route -end_incremental
   detailed_route {*}$route_args
 

@@ -7,3 +7,5 @@ set eco_hold_margin_ns 0.03
 # with a smaller margin than at global route since these loads are final
 set eco_slew_margin 10
 set eco_cap_margin 10
+# The SDC's maximum transition
+set eco_slew_limit_ns 0.75
