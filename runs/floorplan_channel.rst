@@ -58,3 +58,23 @@ macro inputs. It is not taken yet, for two faults seen here:
 
 The four-thread run does not repeat the eight-thread flow exactly, so these
 figures judge the idea only.
+
+Late leaves
+-----------
+
+The latest register of the trial, ``u_statistics.guide_q[0][3]`` at 6.16 ns
+at ss, sits behind two delay cells of the balance, one ahead of its leaf
+buffer and one ahead of the branch buffer above it, because that branch net
+also drives registers and was balanced as a leaf of its own::
+
+    clkbuf_leaf_17_u_statistics.stat_clk                   arrival 6.159
+    balance_1_clkbuf_leaf_17_u_statistics.stat_clk         arrival 5.830
+    clkbuf_3_3__f_u_statistics.stat_clk (10 loads)         arrival 5.513
+    balance_1_clkbuf_3_3__f_u_statistics.stat_clk          arrival 5.140
+
+A second trial on the same placement moved every register off branch nets
+(148 nets, 1,414 clock pins behind leaf buffers). The spread fell to 0.878 ns
+at ss and 0.349 ns at ff, still over 0.8 ns at ss, with setup at -0.183 ns
+at global route and two capacitance misses at SRAM read outputs. Neither
+change is in the flow. The balance has to treat the leaves of one branch
+together before the channel can be taken.

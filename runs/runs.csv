@@ -52,3 +52,4 @@ closure2,2026-12-23,1a3bbcb,eco,0.667,0.000,0.029,,0,506862,71324,"extracted, ss
 closure2,2026-12-23,1a3bbcb,final,0.593,0.000,0.030,,0,506862,71324,"sign-off: SIGNOFF FAIL, 28 passed, electrical failed (LS0 clk0 1.322 ns, 15 pins at 0.758 ns); hold tt +0.085 ns, clock pin slew 122 ps; own checks pass; 3 h 2 min"
 closure2,2026-12-23,06c0cee,final,0.593,0.000,0.030,,0,506862,71324,"--only electrical,rebuilt on the closing build: rebuilt passes, electrical open (pending)"
 ci_clone3,2026-12-23,fd42603,place_global,0.872,0.000,0.051,,,467746,66740,"fresh clone, empty HOME, .ci/run: passed in 34.1 min beside a four-thread clock tree trial; global placement 1,549 s on six threads"
+floorplan_channel,2026-12-23,uncommitted,route_global,-0.183,-0.183,0.038,0,,507264,71011,"second trial, every register off branch nets: pix_clk spread 0.878 ns at ss (fails 0.8), 2 capacitance misses"
