@@ -77,3 +77,8 @@ closure6,2026-12-24,e46eb1c,eco,0.517,0.000,0.039,,0,506716,71077,"19 slew misse
 closure6,2026-12-24,e46eb1c,final,0.565,0.000,0.028,,0,506716,71077,"sign-off: SIGNOFF FAIL, 27 passed, electrical (19 pins, 0.836 ns) and clocks (port skew 0.607 ns, SRAM capture registers); clock pin slew 114 ps passes"
 eco_repeat,2026-12-24,uncommitted,eco,0.517,0.000,0.039,,,,,"closure6's routing: 8 repeaters on the two nets, 0 slew and capacitance misses"
 balance99,2026-12-24,uncommitted,route_global,0.025,0.000,0.050,0,,509535,71292,"closure6's placement, target at the 99th percentile: spread 0.439 ns ss, latest register 0.258 ns after the mean"
+closure7,2026-12-24,45bb2c6,cts,0.720,0.000,0.026,,,497969,68752,"balance target at the 99th percentile (5.434 ns)"
+closure7,2026-12-24,45bb2c6,route_global,0.027,0.000,0.051,0,,507739,71049,"no slew or capacitance miss"
+closure7,2026-12-24,45bb2c6,route_detail,,,,,0,,,"24 min; antennas 54, 3, 0 nets"
+closure7,2026-12-24,45bb2c6,eco,0.504,0.000,0.031,,0,508514,71259,"two rounds, 4 repeaters on one net, 0 slew and capacitance misses"
+closure7,2026-12-24,45bb2c6,final,0.504,0.000,0.031,,0,508514,71259,"sign-off: SIGNOFF PASS, 29 passed; setup +0.511, hold ff +0.030, port skew 0.171 ns; our checks pass"
