@@ -179,7 +179,8 @@ fixed in the flow stage where it arises.
        parasitics, both with a 20% margin, and in the ECO stage with the
        extracted parasitics and a 10% margin. Each stage reports its misses.
        Repair keeps off clkbuf_1, clkbuf_2 and buf_1.
-     - STAGE.electrical.rpt of run closure; sign-off electrical
+     - STAGE.electrical.rpt of runs closure and closure7; sign-off
+       electrical of run closure7
    * - R-2
      - high
      - The scan enable and both resets had no planned buffer tree: 2.32 ns
@@ -190,7 +191,7 @@ fixed in the flow stage where it arises.
        times as far. Placement's own buffers on the resets are removed
        first.
      - place_global.log (FLW-0110, FLW-0115) and electrical reports of run
-       closure
+       closure; sign-off electrical of run closure7
    * - R-3
      - high
      - The SRAM read outputs drove long wires, up to 91.8 fF against the
@@ -199,8 +200,8 @@ fixed in the flow stage where it arises.
        global placement, and every other macro input but the clocks gets a
        buf_4 at its pin. Each stage records the worst slew at the macro
        inputs.
-     - STAGE.electrical.rpt (worst SRAM input slew) of run closure; sign-off
-       electrical
+     - STAGE.electrical.rpt (worst SRAM input slew) of runs closure and
+       closure7; sign-off electrical of run closure7
    * - R-4
      - high
      - The ``pix_clk`` tree was unbalanced: the regression's gated tree
@@ -213,7 +214,8 @@ fixed in the flow stage where it arises.
        macro clock pins in clusters of their own. The specification sets a
        global target of 0.8 ns at ss and 0.35 ns at ff from the setup budget,
        and our clock report holds it and the tt clock pin slew.
-     - clock report and capture order of run closure; sign-off clocks
+     - clock report and capture order of runs closure and closure7;
+       sign-off clocks of run closure7
    * - R-5
      - medium
      - The 0.75 ns maximum transition had no derivation.
@@ -233,7 +235,7 @@ fixed in the flow stage where it arises.
        allowed (49, 3, 1, 0 nets).
      - The long nets behind most violations now have buffer trees, and
        detailed routing allows five rounds.
-     - route_detail.log of run closure
+     - route_detail.log of runs closure and closure7 (54, 3, 0 nets)
    * - R-8
      - low
      - The south-west quarter of the core is empty while the regression and
@@ -276,7 +278,7 @@ fixed in the flow stage where it arises.
        clkbuf_16 repeaters on clock wires longer than 500 um; read clock
        delay cells laid from the capture gate to ``clk1``; leaf clusters of
        20 within 120 um; the ECO's slew repair on placement estimates.
-     - runs clock_wires and closure2
+     - runs clock_wires, closure2 and closure7
    * - R-12
      - high
      - Run closure2 failed electrical on the LS0 write clock (1.32 ns at ss),
@@ -290,4 +292,4 @@ fixed in the flow stage where it arises.
        registers on a branch net delayed behind a leaf buffer of their own;
        travel along the gcell row at each macro edge closed over its pins
        before global routing.
-     - runs floorplan_channel, closure3 and closure4
+     - runs floorplan_channel, closure3, closure4 and closure7

@@ -7,23 +7,22 @@ register port on reg_clk, and it is handed over as the abstract, a timing
 model for each corner, the netlist, the parasitics and the functional
 constraints (Chiayi-DE detail enhancer: specification, Hand-off views).
 
-The figures come from run closure5, which rebuilt the block from a clean
-checkout of commit 827b75d with ``make signoff``: the flow to GDS and the
-views, the full sign-off and our own checks. The sign-off steps ran after the
-checkout was brought to commit 2fb3887, which adds this run's views
-unchanged, and make found every flow stage up to date. Most figures come from
-its reports and sign-off, and the model figures from its hand-off views. The
+The figures come from run closure7, which rebuilt the block from a clean
+checkout of commit 45bb2c6 with ``make signoff``: the flow to GDS and the
+views, the full sign-off and our own checks. Before the sign-off step the
+run's views were copied into ``views/`` and the checkout was brought to
+commit 1359797, which changes no flow input. Most figures come from its
+reports and sign-off, and the model figures from its hand-off views. The
 comparison of the models with the flat database and the session with ideal
 clocks were not repeated on it, and those two are from run closure (commit
 9ddf553), as marked where they stand. Each figure is given once, in a table,
 with its source beside it.
 
-The block is not signed off. The sign-off of run closure5 fails on the
-clocks check alone, on the clock pin slew at tt of nine registers behind one
-leaf buffer of the ``pix_clk`` tree, and our clock report fails on that slew
-and on the ``pix_clk`` spread at ss that the same leaf sets (both listed at
-the end of these notes). Every other check of the sign-off passes, the
-electrical check and hold at tt among them, and so do our other checks.
+The block is signed off. The sign-off of run closure7 passes with no check
+failed (Estimates and open items), and so do our own checks on the same run:
+the scan flush, four-state on the RTL and on the layout netlist, the
+acceptance of the hand-off views, the floorplan targets, the capture order
+and our clock report.
 
 Outline and placement
 ---------------------
@@ -34,7 +33,7 @@ placed upright (R0). A flipped or rotated block would move its pin edges and
 turn its supply straps, and it has not been tried.
 
 ============================== ==============================================
-Item                           Value (run closure5, hand-off abstract)
+Item                           Value (run closure7, hand-off abstract)
 ============================== ==============================================
 size                           3253.12 x 1626.56 um (5,291,395 um2)
 site grid                      unithd, 0.46 x 2.72 um: 7,072 sites by 598 rows
@@ -81,19 +80,20 @@ the port buffer, the clock root buffer or a hold delay cell.
 ========================== =================================================
 Area in the abstract       Pins
 ========================== =================================================
+gate 0.990 um2             ``scan_in[0]``
 gate 0.852 um2             ``pix_clk``, ``reg_clk``, ``scan_en``
-gate 0.495 um2             ``pix_in_sof``, ``reg_rst_n``, ``scan_mode``,
-                           ``scan_in[1]``, ``scan_in[7]``
-gate 0.426 um2             ``pix_rst_n``, ``scan_in[0]``
+gate 0.495 um2             ``pix_in_sof``, ``pix_rst_n``, ``reg_rst_n``,
+                           ``scan_mode``, ``scan_in[1]``, ``scan_in[7]``
+gate 0.426 um2             ``scan_in[6]``
 gate 0.2475 um2            ``pix_in_valid``, ``pix_in_eol``, ``pix_in_eof``,
                            ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``,
-                           ``cfg_wdata[15:0]``
-gate 0.126 um2             ``pix_in_data[9:0]``, ``scan_in[6:2]``
+                           ``cfg_wdata[15:0]``, ``scan_in[2]``
+gate 0.126 um2             ``pix_in_data[9:0]``, ``scan_in[5:3]``
 diffusion 0.891 um2        every output (55)
 none                       ``cfg_wdata[31:16]``, which are not read
 ========================== =================================================
 
-These are the areas of the hand-off abstract of run closure5. The abstract
+These are the areas of the hand-off abstract of run closure7. The abstract
 states no ``ANTENNAPARTIALMETALAREA``, so the top's antenna check sees only its
 own metal against these gate areas.
 
@@ -105,7 +105,7 @@ the block, and each net has 59 of them. The block joins them to its met4
 straps and to the met4 supply pins of the macros.
 
 ============================== ==============================================
-Item                           Value (run closure5, hand-off abstract)
+Item                           Value (run closure7, hand-off abstract)
 ============================== ==============================================
 direction                      horizontal, x 0 to 3253.12 um
 width                          1.6 um
@@ -165,21 +165,19 @@ block's clock pins, taken midway between the early and late arrival, so the
 ================================ ================ ================ ================
 Clock pins                       ss, min to max   tt, min to max   ff, min to max
 ================================ ================ ================ ================
-``pix_clk`` registers            4.509 to 5.323   2.547 to 2.996   1.712 to 1.987
-pixel input registers            4.529 to 4.827   2.562 to 2.727   1.720 to 1.831
-pixel output registers           4.652 to 4.900   2.633 to 2.760   1.761 to 1.845
-SRAM write clocks (clk0)         5.553 to 6.687   3.137 to 3.781   2.084 to 2.515
-SRAM read clocks (clk1)          6.846 to 7.649   3.835 to 4.287   2.543 to 2.827
-``reg_clk`` registers            1.228 to 1.297   0.693 to 0.735   0.472 to 0.502
+``pix_clk`` registers            4.720 to 5.139   2.650 to 2.890   1.770 to 1.929
+pixel input registers            4.737 to 4.908   2.653 to 2.765   1.776 to 1.852
+pixel output registers           4.953 to 5.033   2.800 to 2.838   1.874 to 1.901
+SRAM write clocks (clk0)         5.408 to 6.519   3.060 to 3.679   2.037 to 2.449
+SRAM read clocks (clk1)          6.725 to 7.374   3.785 to 4.135   2.518 to 2.734
+``reg_clk`` registers            1.265 to 1.310   0.718 to 0.745   0.489 to 0.510
 ================================ ================ ================ ================
 
-These are from our clock report on the final database of run closure5 with
-the flow's extracted parasitics, in ns. The report fails there on two items,
-both set by one leaf buffer (Estimates and open items). The worst clock pin
-slew at tt is 154.0 ps at ``u_coef_store.column[0]``, and 9 of the 5,285
-``pix_clk`` pins are over the 150 ps limit. The ``pix_clk`` spread at ss is
-0.814 ns against a limit of 0.8 ns, because the latest register (5.323 ns)
-is behind the same leaf. Every other item of the report passes.
+These are from our clock report on the final database of run closure7 with
+the flow's extracted parasitics, in ns. The report passes on every item. The
+worst clock pin slew at tt is 117.8 ps at ``u_coef_store.column[7]``, and
+none of the 5,285 ``pix_clk`` pins is over the 150 ps limit. The
+``pix_clk`` spread at ss is 0.420 ns against a limit of 0.8 ns.
 
 The timing models count every arc from the block's clock pin, so the whole
 insertion is inside each setup, hold and clock-to-output figure. They also
@@ -189,11 +187,11 @@ carry the spread of each tree as its ``min_clock_tree_path`` and
 ========== ============== ============== ==============
 Model      ss, min to max tt, min to max ff, min to max
 ========== ============== ============== ==============
-pix_clk    4.47 to 7.61   2.54 to 4.28   1.71 to 2.83
-reg_clk    1.19 to 1.26   0.69 to 0.73   0.47 to 0.50
+pix_clk    4.68 to 7.33   2.64 to 4.13   1.77 to 2.73
+reg_clk    1.23 to 1.27   0.71 to 0.74   0.49 to 0.51
 ========== ============== ============== ==============
 
-These are the rising-edge values of the hand-off models of run closure5, in
+These are the rising-edge values of the hand-off models of run closure7, in
 ns.
 
 The models were written with a 0.15 ns transition at each clock pin and no
@@ -212,8 +210,8 @@ the mean clock arrival at the block's registers, the midpoint of the early and
 late arrival, averaged over the registers of the clock (Chiayi-DE detail
 enhancer: specification, Clock trees). In the hand-off SDC each delay refers to
 the clock pin of the register nearest that mean (``-reference_pin``):
-``u_regression.c_s1_27[0][53]`` for ``pix_clk`` and ``u_control.cfg_ack``
-for ``reg_clk`` in run closure5.
+``u_regression.s2_pipe[0][73]`` for ``pix_clk`` and
+``u_control.cfg_rdata[1]`` for ``reg_clk`` in run closure7.
 
 ============================ =========== =========== ============
 Ports                        Input max   Output max  Min, both
@@ -232,11 +230,11 @@ The mean arrivals that the sign-off measured are:
 ========== ========= ========= =========
 Clock      ss        tt        ff
 ========== ========= ========= =========
-pix_clk    4.753     2.671     1.786
-reg_clk    1.270     0.719     0.491
+pix_clk    4.909     2.755     1.841
+reg_clk    1.285     0.730     0.499
 ========== ========= ========= =========
 
-These come from the sign-off of run closure5, in ns.
+These come from the sign-off of run closure7, in ns.
 
 In the terms of the timing model, whose arcs start at the block's clock pin,
 with T the period and M the mean arrival:
@@ -252,22 +250,24 @@ beside the pin's own capacitance, worst pin of each group, in ns:
 =================== ============================ =========== ===========
 Ports               Figure                       ss          ff
 =================== ============================ =========== ===========
-pixel input         setup                        1.486       0.223
-pixel input         hold                         3.153       1.266
-pixel output        clock to output, latest      8.074       2.862
-pixel output        clock to output, earliest    6.286       2.300
-register input      setup                        4.445       1.334
-register input      hold                         0.618       0.305
-register output     clock to output, latest      2.830       1.022
-register output     clock to output, earliest    2.388       0.867
+pixel input         setup                        1.118       0.103
+pixel input         hold                         3.354       1.333
+pixel output        clock to output, latest      8.236       2.937
+pixel output        clock to output, earliest    6.608       2.437
+register input      setup                        4.564       1.375
+register input      hold                         0.619       0.307
+register output     clock to output, latest      2.909       1.039
+register output     clock to output, earliest    2.376       0.867
 =================== ============================ =========== ===========
 
-These were read from the hand-off models of run closure5. The worst pins are
-the same at both corners: ``pix_in_valid``, ``pix_in_sof``,
-``pix_out_data[8]``, ``pix_out_eol``, ``cfg_addr[6]``, ``cfg_wdata[9]``,
-``cfg_rdata[30]`` and ``cfg_rdata[1]``, in the order of the rows.
+These were read from the hand-off models of run closure7. The worst pins at
+ss are ``pix_in_valid``, ``pix_in_sof``, ``pix_out_data[7]``,
+``pix_out_eof``, ``cfg_addr[6]``, ``cfg_wdata[9]``, ``cfg_rdata[30]`` and
+``cfg_rdata[0]``, in the order of the rows. At ff they are the same except
+for pixel input hold (``pix_in_data[5]``) and the latest pixel output
+(``pix_out_data[9]``).
 
-The table below is from run closure and was not repeated on run closure5.
+The table below is from run closure and was not repeated on run closure7.
 It sets each model of run closure against the budgets, with the SDC's
 uncertainty (0.38 ns setup, 0.05 ns hold), and gives beside it the block's own
 port slack on the flat final database of that run under its own SDC:
@@ -321,12 +321,12 @@ every group of a clock meets its budgets:
 ========= ================= ================= =================
 Clock     ss                tt                ff
 ========= ================= ================= =================
-pix_clk   3.128 to 5.734    1.892 to 3.430    1.286 to 2.250
-reg_clk   0.638 to 2.338    0.448 to 1.259    0.343 to 0.817
+pix_clk   3.382 to 6.101    2.024 to 3.626    1.373 to 2.387
+reg_clk   0.640 to 2.326    0.451 to 1.252    0.346 to 0.818
 ========= ================= ================= =================
 
 These are from the acceptance run inside the ``make signoff`` of run
-closure5, on its hand-off views, in ns. It passed on the layout items as
+closure7, on its hand-off views, in ns. It passed on the layout items as
 well: the frozen outline, every pin on its edge and layer, the pin order, and
 the antenna areas on every pin that has a cell on its net.
 
@@ -356,7 +356,7 @@ Item                            Value
 =============================== ==================================================
 L on the nominal raster         2 x 1440 + 46 = 2926 clocks (36.9 us at 12.626 ns)
 measured on the bench           2926 clocks, spread 0 (sign-off of run
-                                closure5, ``+test=workload``)
+                                closure7, ``+test=workload``)
 =============================== ==================================================
 
 The neighbour downstream delays chroma and sync by the same L clocks. Because
@@ -455,25 +455,25 @@ Scan
 ----
 
 The chains were stitched in the layout and every chain passed our scan flush
-on the final netlist of run closure5:
+on the final netlist of run closure7:
 
 ========== ========== ========= ==========================
-Chains     Clock      Length    Scan flush, run closure5
+Chains     Clock      Length    Scan flush, run closure7
 ========== ========== ========= ==========================
 0 to 6     pix_clk    755 each  passed
 7          reg_clk    126       passed
 ========== ========== ========= ==========================
 
 ==================================== ============================
-Shift mode, sign-off of run closure5 Slack
+Shift mode, sign-off of run closure7 Slack
 ==================================== ============================
-setup at ss                          +6.25 ns
-hold at ff                           +0.029 ns
-hold at tt                           +0.058 ns
+setup at ss                          +5.59 ns
+hold at ff                           +0.030 ns
+hold at tt                           +0.046 ns
 ==================================== ============================
 
 The shift mode finds the same worst hold paths as the functional mode. At tt
-that is a path into the read address of LS0 (``addr1[3]``), which rests on
+that is a path into the read address of LS0 (``addr1[4]``), which rests on
 the SRAM's typical view.
 
 ``scan_mode`` at 1 bypasses the reset synchronizers, so the reset ports act
@@ -501,13 +501,13 @@ again, as at power-up, before functional use.
 
 Capture, ATPG patterns and fault coverage are not covered by anything here.
 The scan enable drives every scan flop and clock gate through a buffer tree
-that the flow builds after global placement, and in run closure5 no pin of
+that the flow builds after global placement, and in run closure7 no pin of
 that tree is over the slew limit.
 
 Power
 -----
 
-Power is from the sign-off of run closure5. It was computed at tt on the
+Power is from the sign-off of run closure7. It was computed at tt on the
 activity of the bench's workload run, two 1280 x 8 frames at the nominal line
 period, with the sign-off's own extraction. Our
 sign-off configuration adds an assumed 5 mW to each macro on top of the power
@@ -516,13 +516,13 @@ in its Liberty view.
 =================================== ===========================
 Figure                              Value
 =================================== ===========================
-total                               131.7 mW
-cells and macros from Liberty       96.7 mW
+total                               133.0 mW
+cells and macros from Liberty       98.0 mW
 assumed for the SRAMs, 7 x 5 mW     35.0 mW
 SRAMs in total                      65.8 mW
-clock network                       20.0 mW
+clock network                       21.2 mW
 leakage                             0.12 mW
-supply current, each rail           about 73 mA
+supply current, each rail           about 74 mA
 =================================== ===========================
 
 The static IR drop is that of the block alone, fed at every met5 pin shape as
@@ -537,7 +537,7 @@ vccd1    0.842 mV (0.047%)  53.2 mV (2.95%)
 vssd1    0.842 mV (0.047%)  53.2 mV (2.95%)
 ======== ================== ==========================
 
-The drop was measured by the sign-off of run closure5. As said under Supply,
+The drop was measured by the sign-off of run closure7. As said under Supply,
 it holds only if the top's met5 lands on the straps along their length.
 
 Estimates and open items
@@ -557,42 +557,45 @@ that includes a macro arc rests on that view and is an estimate:
 None of the port figures above passes through a macro. The worst port paths
 start or end at registers of the control unit and the reconstruction.
 
-The sign-off of run closure5 ends in SIGNOFF FAIL, with 28 checks passed and
-the clocks check failed. Its timing, clock and electrical items stand as
-below:
+The sign-off of run closure7 ends in SIGNOFF PASS, with 29 checks passed and
+none failed. Five checks do not apply to it:
+
+* lock, because the run's checkout has no copy of the locked limits beside
+  it, so nothing was compared,
+* frozen, because the configuration freezes nothing,
+* levels, because no macro is a hardened block (one with a GDS and no
+  netlist),
+* faults, because no fault is listed for the run,
+* record, because the run's figures were written and not compared.
+
+Its timing, clock and electrical items stand as below:
 
 ===================================== ============== ==============================
-Item (sign-off of run closure5)       Limit          Measured
+Item (sign-off of run closure7)       Limit          Measured
 ===================================== ============== ==============================
 slew at ss                            0.75 ns        met, no pin over, worst
-                                                     0.473 ns at the CS2 read
-                                                     address (``addr1[5]``)
+                                                     0.594 ns at the CS2 read
+                                                     address (``addr1[2]``)
 slew at tt                            0.75 ns        met, no pin over, worst
-                                                     0.288 ns at the same pin
-hold at tt                            0 ns           met, +0.058 ns
-clock pin slew at tt                  150 ps         9 of 5,411 pins over, worst
-                                                     154.0 ps
+                                                     0.355 ns at the same pin
+hold at tt                            0 ns           met, +0.046 ns
+clock pin slew at tt                  150 ps         met, none of 5,411 pins
+                                                     over, worst 117.8 ps
 capacitance at ss                     Liberty limits met, no pin over
-port registers from the mean at ss    0.5 ns         met, 0.220 ns, none of 159
+port registers from the mean at ss    0.5 ns         met, 0.171 ns, none of 158
                                                      over
 ===================================== ============== ==============================
 
-The nine pins over the clock pin slew limit hang on one leaf buffer of the
-``pix_clk`` balance (a clkbuf_8), the worst at ``u_coef_store.column[0]``.
-The balance placed one buffer for all the early registers of a branch net,
-which can lie up to 200 um apart, where a leaf cluster holds 20 registers
-within 120 um. The latest ``pix_clk`` register at ss (5.323 ns) is one of
-the nine, so the same leaf sets the spread of 0.814 ns on which our clock
-report fails. The item was not on the sign-off's pending list when run
-closure5 ran, which is why the run fails rather than leaving it open, and it
-is on that list now, with the spread beside it. The balance now groups a
-branch net's early registers as the leaf clusters are grouped, and the ECO
-stage resizes the leaf drivers of clock pins over 150 ps at tt. On the routed
-database of run closure5 the ECO change found the nine pins and resized their
-one driver. Neither change has been through a clean run yet.
+The clock pin slew at tt and the ``pix_clk`` spread at ss failed in run
+closure5, both set by one leaf buffer of the ``pix_clk`` balance. The flow of
+run closure7 groups a branch net's early registers behind buffers of their
+own, as the leaf clusters are grouped, and sets the balance target at the
+99th percentile of the register arrivals. Its ECO stage also resizes the leaf
+drivers of clock pins over 150 ps at tt, and in run closure7 it found no pin
+over that limit. Neither item is on the sign-off's pending list any more.
 
 Hold is met at every corner. The worst hold path at tt ends on an SRAM read
-address (LS0 ``addr1[3]``) and rests on the SRAM's typical view.
+address (LS0 ``addr1[4]``) and rests on the SRAM's typical view.
 
 The models also list ``vccd1`` and ``vssd1`` as signal inputs with no
 capacitance and no arcs, while the hand-off netlist has no supply ports. The

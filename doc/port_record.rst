@@ -146,21 +146,21 @@ register, whose input arc comes from the macro's slow view.
 sky130 layout beside synthesis
 ------------------------------
 
-The layout of run closure5 was built from a clean checkout of commit 827b75d,
+The layout of run closure7 was built from a clean checkout of commit 45bb2c6,
 from a netlist synthesized again to exactly the cells of the sky130 netlist
 above. Its cell and area figures come from its sign-off and its hand-off
 netlist. The slack figures come from the flat final database of run closure
 (commit 9ddf553) with the flow's extracted parasitics (OpenRCX, the kit's
 maximum rules at ss and minimum rules at ff), propagated clocks, and
 ``constraints/func.sdc`` with its uncertainty and derates. That session was
-not repeated on run closure5. Slack is for paths between registers of one
+not repeated on run closure7. Slack is for paths between registers of one
 clock, as in synthesis.
 
 =============================== ================== ======================== ========================
-Figure, sky130                  synthesis          layout, run closure      layout, run closure5
+Figure, sky130                  synthesis          layout, run closure      layout, run closure7
 =============================== ================== ======================== ========================
-standard cells, gates in        62,782             71,277, and 39,925 taps  71,140, taps not counted
-standard-cell area, no taps     0.399 mm2          0.503 mm2                0.507 mm2
+standard cells, gates in        62,782             71,277, and 39,925 taps  71,259, taps not counted
+standard-cell area, no taps     0.399 mm2          0.503 mm2                0.509 mm2
 macros                          7, 1.992 mm2       7, 1.992 mm2             7, 1.992 mm2
 setup slack at ss, pix_clk      +4.26 ns           +0.781 ns                not read
 setup slack at ss, reg_clk      +35.63 ns          +33.84 ns                not read
@@ -180,27 +180,30 @@ estimates. The synthesized figures include SRAM arcs from the typical view and
 are estimates too. The layout adds to the synthesized cells the clock trees
 with their balancing delay cells, the buffer trees of the scan enable and the
 resets, the repair and hold buffers and the antenna diodes (2,641 in run
-closure, 2,413 in run closure5), and its flops are scan flops.
+closure, 2,319 in run closure7), and its flops are scan flops.
 
 The sign-off of run closure, with its own extraction, agrees on hold at ff
 and comes within 2 ps at ss. Its worst setup at ss is a pixel input path,
 which this table leaves out.
 
-The sign-off of run closure5 meets setup and hold at every corner, with the
-worst setup at ss +0.297 ns on a pixel input path and the worst hold
-+0.261 ns at ss, +0.058 ns at tt and +0.029 ns at ff. Its electrical check
-passes with no slew or capacitance miss. The block is still not signed off,
-because the clocks check fails on the clock pin slew at tt, 154.02 ps against
-150 ps on 9 of 5,411 pins, all behind one leaf buffer of the ``pix_clk``
-tree. Every other check of that sign-off passes (Chiayi-DE integration notes,
-Estimates and open items).
+The sign-off of run closure7 meets setup and hold at every corner, with the
+worst setup at ss +0.511 ns on a pixel input path and the worst hold
++0.185 ns at ss, +0.046 ns at tt and +0.030 ns at ff. Its electrical check
+passes with no slew or capacitance miss, and its clocks check passes with a
+worst clock pin slew at tt of 117.8 ps against 150 ps, none of 5,411 pins
+over. The sign-off ends in SIGNOFF PASS with 29 checks passed, and the sky130
+block is signed off (Chiayi-DE integration notes, Estimates and open items).
 
 Function on both kits
 ---------------------
 
 The bench passes on the RTL with each kit's wrappers and macro model in both
-sign-offs of run closure5: eleven runs, one pixel per clock, a latency of 2926
+sign-offs of run closure7: eleven runs, one pixel per clock, a latency of 2926
 clocks on the nominal raster with no spread. The same runs pass at gate level
 from three random starts and from all ones, on the sky130 synthesized and
 layout netlists and on the IHP synthesized netlist (gatesim). The IHP
-reference has no layout, so its layout netlist item stays pending.
+reference is synthesized only, and its sign-off runs the lock, design, bench
+and gatesim checks alone. It ends PARTIAL, because with no layout its gatesim
+item on the layout netlist stays pending. Lock does not apply to either
+sign-off of the run, since its checkout has no copy of the locked limits
+beside it.
