@@ -137,3 +137,21 @@ What the run shows
 * Global placement does not repeat exactly between runs at a fixed thread
   count, so another clean run gives figures that differ a little from
   these.
+
+Release
+-------
+
+``signoff run signoff/chiayi_de.toml --release`` was then run on the same
+database and views (1,531 s on eight cores). The release bars add the
+comparison of the run's figures with ``runs/signoff.csv``::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        45 of 45 items passed, 346 s
+    PASS  clocks       16 of 16 items passed, 413 s
+    PASS  electrical   19 of 19 items passed, 344 s
+    PASS  drc          3 of 3 items passed, 1531 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chiayi_de: 30 passed; not applicable: lock, frozen, levels, faults
+
+Every other check passed as in the sign-off step above. Lock was not
+applicable in the clone, and ``signoff lock`` passed in the working folder.

@@ -13,64 +13,55 @@ same sources.
 
 ![Routed layout](runs/layout_routed.png)
 
-*Final layout of run closure5: seven SRAMs (dark red), standard cells
+*Final layout of run closure7: seven SRAMs (dark red), standard cells
 coloured by unit (statistics green, regression orange, reconstruction white,
 coefficient store violet, control yellow in the register-port gap), pins in
 yellow.*
 
-The block is **not signed off**. One `make signoff` from a clean checkout
-(run closure5, flow of commit 827b75d, 1 h 19 min on eight threads) took it
-to GDS and the hand-off views. The sign-off command passed 28 checks, among
-them DRC, LVS, timing at every corner and, for the first time, the
-electrical class (no slew or capacitance miss). It failed the clock class on
-one leaf: nine registers behind one buffer of the clock balance saw 154 ps at
-tt against 150 ps, and the same leaf put our clock report's ``pix_clk``
-spread at 0.814 ns against 0.8 (runs/closure5.rst). A later clean run of
-the flow with that cause fixed (run closure6, commit e46eb1c) closed the
-clock pin slew (114 ps) but missed on two others: 19 pins on two long nets
-at up to 0.836 ns, which the ECO stage could not resize, and the SRAM
-capture registers at 0.607 ns after the mean clock arrival against 0.5 ns
-(runs/closure6.rst). Both have fixes since (commits 5b7e6bf and d92769e),
-each tried on run closure6's databases but not yet in a clean run, so
-run closure5 stays the reference database. Release 1.1 stays the last
-release.
+The sky130 block is **signed off**. One `make signoff` from a clean
+checkout (run closure7, flow of commit 45bb2c6, 1 h 30 min on eight threads)
+took it to GDS and the hand-off views, and the sign-off command gave
+SIGNOFF PASS on `chiayi_de` with 29 checks passed and none failed. Every one
+of our own checks passed too (runs/closure7.rst). The IHP reference is
+synthesized only, so its check of the bench on a layout netlist stays on the
+pending list.
 
 ## Targets and results
 
-The RTL is frozen at commit 2c1e283. Layout figures come from run closure5
-(flow of commit 827b75d, runs/closure5.rst), whose sign-off figures are in
+The RTL is frozen at commit 2c1e283. Layout figures come from run closure7
+(flow of commit 45bb2c6, runs/closure7.rst), whose sign-off figures are in
 `runs/signoff.csv`. Figures that include an SRAM arc are estimates, since
 the sky130 macro has a typical Liberty view only.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, extracted | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.297 ns in func (pixel input port), +6.25 ns in shift | closure5 (slack) |
-| Hold at ff_n40C_1v95, extracted | 50 ps uncertainty | +0.029 ns, both modes | closure5 (slack) |
-| Hold at tt_025C_1v80 | 50 ps uncertainty | +0.058 ns, both modes (estimate, SRAM address path) | closure5 (slack) |
-| Slew, capacitance | SDC 0.75 ns, Liberty limits | 0 pins over at every corner; worst SRAM input 0.473 ns at ss | closure5 (electrical) |
-| Clock pin slew at tt | 150 ps | **154.0 ps, 9 of 5,411 pins over** | closure5 (clocks) |
-| Port registers against the clock's mean arrival | 0.5 ns (with macros) | 0.220 ns at ss | closure5 (clocks) |
-| pix_clk spread at our registers | 0.8 ns at ss, 0.35 ns at ff | **0.814 ns**, 0.275 ns | closure5 (clock report) |
-| SRAM capture clock ahead of the macro's read clock | 0.2 ns at every corner | passes at ss and ff (and at tt in the tree stage) | closure5 (capture order) |
-| Throughput | 1 pixel per clock | 1.000 | closure5 (bench, workload) |
-| Latency | (R+1) line times + D, D at most 48 | 2 x 1440 + 46 = 2926 clocks, spread 0 | closure5 (bench, workload) |
+| Setup at ss_100C_1v60, extracted | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.511 ns in func (pixel input port), +5.59 ns in shift | closure7 (slack) |
+| Hold at ff_n40C_1v95, extracted | 50 ps uncertainty | +0.030 ns, both modes | closure7 (slack) |
+| Hold at tt_025C_1v80 | 50 ps uncertainty | +0.046 ns, both modes (estimate, SRAM address path) | closure7 (slack) |
+| Slew, capacitance | SDC 0.75 ns, Liberty limits | 0 pins over at every corner; worst SRAM input 0.594 ns at ss | closure7 (electrical) |
+| Clock pin slew at tt | 150 ps | 117.8 ps, none of 5,411 pins over | closure7 (clocks) |
+| Port registers against the clock's mean arrival | 0.5 ns (with macros) | 0.171 ns at ss | closure7 (clocks) |
+| pix_clk spread at our registers | 0.8 ns at ss, 0.35 ns at ff | 0.420 ns, 0.159 ns | closure7 (clock report) |
+| SRAM capture clock ahead of the macro's read clock | 0.2 ns at every corner | passes at ss and ff (and at tt in the tree stage) | closure7 (capture order) |
+| Throughput | 1 pixel per clock | 1.000 | closure7 (bench, workload) |
+| Latency | (R+1) line times + D, D at most 48 | 2 x 1440 + 46 = 2926 clocks, spread 0 | closure7 (bench, workload) |
 | Window radius | 1 or 2, the one nearest 37,000 cells | 1 (40,336 cells against 46,043 at radius 2) | synth_radius |
-| Cells | 37,000 planned, 74,000 ceiling | 62,782 after synthesis for delay, 71,140 placed | closure5 (size, placement) |
-| Utilization (cells and macros over the core, before taps) | 46% | 46.08% | closure5 (check_floorplan) |
-| Outline | rectangle, W = 2H, frozen at RTL freeze | 3253.12 x 1626.56 um (5,291,395 um2) | closure5 (goals) |
-| Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | closure5 (check_floorplan, accept) |
-| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4, no router violation, DRC and LVS clean | closure5 (routing, drc, lvs) |
-| IR drop | 3% per rail at 5 mW a macro | 0.047% (0.84 mV), fed at the block's met5 pins | closure5 (ir) |
-| Power | none stated | 131.7 mW at tt on the workload (estimate, SRAM power from its typical view) | closure5 (power) |
-| Bench on RTL, both kits | every run passes | 11 of 11 | closure5 (bench) |
-| Bench on netlists | every run, three random starts and all ones | passes on the sky130 synthesized and layout netlists and the IHP synthesized netlist | closure5 (gatesim) |
-| Equivalence | RTL, synthesized and layout netlists | passes in func (scan held off) | closure5 (equiv, rtl) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | closure5 (mutants) |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | closure5 (coverage) |
-| Scan | 8 chains, flushed | 7 x 755 on pix_clk, 126 on reg_clk, every chain passes | closure5 (scan flush) |
-| Four-state after reset | no unknown control output | 0 of 412 checks, RTL and layout netlist | closure5 (four-state) |
-| Hand-off views as the top reads them | edges, outline, pin order, antenna areas, budgets | ACCEPT PASS at ss, tt and ff | closure5 (accept) |
-| CI | 20 minutes | layout part 818 s and test part 198 s on six threads each, measured apart beside runs closure4 and closure3 | ci_lay6, ci_test4 |
+| Cells | 37,000 planned, 74,000 ceiling | 62,782 after synthesis for delay, 71,259 placed | closure7 (size, placement) |
+| Utilization (cells and macros over the core, before taps) | 46% | 46.08% | closure7 (check_floorplan) |
+| Outline | rectangle, W = 2H, frozen at RTL freeze | 3253.12 x 1626.56 um (5,291,395 um2) | closure7 (goals) |
+| Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | closure7 (check_floorplan, accept) |
+| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4, no router violation, DRC and LVS clean | closure7 (routing, drc, lvs) |
+| IR drop | 3% per rail at 5 mW a macro | 0.047% (0.84 mV), fed at the block's met5 pins | closure7 (ir) |
+| Power | none stated | 133.0 mW at tt on the workload (estimate, SRAM power from its typical view) | closure7 (power) |
+| Bench on RTL, both kits | every run passes | 11 of 11 | closure7 (bench) |
+| Bench on netlists | every run, three random starts and all ones | passes on the sky130 synthesized and layout netlists and the IHP synthesized netlist | closure7 (gatesim) |
+| Equivalence | RTL, synthesized and layout netlists | passes in func (scan held off) | closure7 (equiv, rtl) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | closure7 (mutants) |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | closure7 (coverage) |
+| Scan | 8 chains, flushed | 7 x 755 on pix_clk, 126 on reg_clk, every chain passes | closure7 (scan flush) |
+| Four-state after reset | no unknown control output | 0 of 412 checks, RTL and layout netlist | closure7 (four-state) |
+| Hand-off views as the top reads them | edges, outline, pin order, antenna areas, budgets | ACCEPT PASS at ss, tt and ff | closure7 (accept) |
+| CI | 20 minutes | 889 s on the landing of commit 45bb2c6 | CI |
 
 ## Closed and open
 
@@ -87,37 +78,33 @@ Closed:
 * Constraints for the func and shift modes, and our flow from synthesis to
   GDS and the hand-off views, including the ECO stage, run end to end by one
   `make signoff` from a clean checkout.
-* The clock tree's port skew (0.581 to 0.220 ns), every capacitance miss,
-  hold at tt (-0.025 to +0.058 ns) and the clock pin slew at tt (303 to
-  122 ps in run closure2) were closed by the flow changes of
-  runs/clock_balance.rst and runs/clock_wires.rst.
-* The electrical class is closed: the slew misses fell from 1,432 to 16 in
-  run closure2 and to none in run closure5, by a 30 um channel west of LS0,
-  by closing travel along the gcell rows at the macro edges before global
-  routing, and by the ECO stage's driver resizing on the extracted loads
-  (runs floorplan_channel, closure3 and closure5).
-* The LEF abstract carries antenna areas, and the released views pass our
-  acceptance run at every corner.
+* Sign-off of the sky130 block: SIGNOFF PASS and every one of our checks in
+  run closure7.
+* The clock class. The port skew went from 0.581 ns (run route_final) to
+  0.171 ns, the clock pin slew at tt from 303 ps to 117.8 ps, and the
+  ``pix_clk`` spread at ss from 1.31 ns to 0.420 ns. The steps were leaf
+  buffers for registers on branch nets, split slow upper nets, repeaters on
+  long clock wires, a balance target at the 99th percentile of the register
+  arrivals, and the ECO stage's resizing of slow clock leaves (runs
+  clock_balance, clock_wires, closure3, closure6 and closure7).
+* The electrical class. The slew misses fell from 1,432 to none, by buffer
+  trees for the scan enable and resets, a 30 um channel west of LS0,
+  closing travel along the gcell rows at the macro edges before global
+  routing, and the ECO stage's resizing and repeaters on the extracted loads
+  (runs floorplan_channel, closure3, closure5 and closure7).
+* The LEF abstract carries antenna areas, and the views pass our acceptance
+  run at every corner.
 
-Open, each listed in `signoff/pending` with its figure:
+Open:
 
-* Clock pin slew at tt: nine registers behind one buffer of the clock
-  balance at 154 ps against 150 ps, and with them our clock report's
-  ``pix_clk`` spread at ss, 0.814 ns against 0.8 (run closure5). The balance
-  put one buffer on all the early registers of a branch net, up to 200 um
-  apart. It now groups them as the leaf clusters are, and the ECO stage
-  resizes the leaf drivers of clock pins over 150 ps at tt; on run closure5's
-  routing the ECO change alone took the nine pins under the limit
-  (runs/closure5.rst), and run closure6 with both met it (114 ps). Run
-  closure6 missed instead on slew (19 pins on two nets driven by buf_16) and
-  on port register skew (SRAM capture registers 0.607 ns after the mean).
-  The ECO stage now puts repeaters on such nets, and the clock balance aims
-  at the 99th percentile, which takes in the capture registers. Each was
-  tried on run closure6's databases only (runs/closure6.rst).
-* CI: the layout part took 818 s and the test part 198 s, each measured on
-  six threads in a fresh clone beside a flow run, against the aim of 20
-  minutes for the two side by side. CI's own time on the next landing will
-  show the figure for the whole.
+* The IHP reference is synthesized only, so the sign-off's bench on a
+  layout netlist has nothing to run on. It stays in `signoff/pending`; the
+  bench passes on the IHP synthesized netlist from three random starts and
+  all ones.
+* Hold at ff is +0.030 ns and at tt +0.046 ns, the thinnest margins of run
+  closure7. The tt figure rests on the SRAM's typical view.
+* Global placement does not repeat exactly between clean runs at eight
+  threads, so another clean run gives slightly different figures (below).
 * A sof inside a frame leaves the last old row and rows 0 to 2 of the new
   frame unspecified when fewer than 16 clocks separate them (specification,
   Outside the supported geometry). The RTL is frozen and the case is outside
@@ -130,14 +117,16 @@ Open, each listed in `signoff/pending` with its figure:
   a macro arc is an estimate.
 * The design is flat, so there is no flat-timing step across levels.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit aeb1808, with the layout of run closure2 (flow of
-commit 1a3bbcb, RTL of commit 2c1e283). It replaces release 1.0 (run
-closure). It is not signed off, so `signoff run --release` was not run.
-Since the release the views in `views/` are those of run closure5 (commit
-2fb3887), generated by `make views` and held equal to the rebuilt ones by the
-sign-off's rebuilt check, which passed in that run:
+Release 1.2 is the layout of run closure7 (flow of commit 45bb2c6, RTL of
+commit 2c1e283), whose views were committed in commit 452d759. It replaces
+release 1.1 (commit aeb1808, run closure2, not signed off). `signoff run
+signoff/chiayi_de.toml --release` on that run's database gave SIGNOFF PASS
+with 30 checks passed, among them the rebuilt views and the recorded
+figures of `runs/signoff.csv` (runs/closure7.rst). The views in `views/`
+are generated by `make views` and held equal to the rebuilt ones by the
+sign-off's rebuilt check:
 
 | File | Contents |
 |---|---|
@@ -147,7 +136,9 @@ sign-off's rebuilt check, which passed in that run:
 GDS, netlist, SPEF and SDC are build products: `make gds views` writes them
 into `build/chiayi_de/` and `build/chiayi_de/handoff/`, and `make
 release-views` copies the LEF and models into `views/`. The integration
-notes give the top-level owner the edges, budgets, latency, resets and scan.
+notes give the top-level owner the edges, budgets, latency, resets and scan,
+and the port record gives the mapping of macros and clock cells between the
+kits.
 
 ## Using the repository
 
@@ -167,8 +158,8 @@ early sign-off on the placed database, and our floorplan check with its
 failing examples. `make test` runs only the tests.
 
 The whole sign-off, from a clean checkout, takes about an hour and a half on
-eight threads (56 minutes to the views and 23 for the sign-off steps in run
-closure5, 3 h 2 min in run closure2 before detailed routing got faster):
+eight threads (61 minutes to the views and 29 for the sign-off steps in run
+closure7, 3 h 2 min in run closure2 before detailed routing got faster):
 
     make signoff NUM_THREADS=8
 
@@ -202,7 +193,8 @@ Also `make early`, `make synth-ihp`, `make picture` and `make picture-routed`.
 `NUM_THREADS` sets the thread count (8 by default). Global routing repeated
 exactly from one database at four and at eight threads, but global placement
 did not repeat between clean runs at eight threads (66,758, 66,638 and
-66,791 cells after it in runs closure3, closure4 and closure5), so each run
+66,791 cells after it in runs closure3, closure4 and closure5, 66,751 in
+run closure7), so each run
 record gives its own figures.
 
 ## Layout of the repository
