@@ -96,7 +96,7 @@ $(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/final.inputs
 HANDOFF ?= $(BUILD)/handoff
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_INPUTS := $(FLOW_LIB) flow/views.tcl flow/$(DESIGN)/pin_order.cfg
-VIEW_LIBERTY_INPUTS := $(FLOW_LIB) flow/view_liberty.tcl
+VIEW_LIBERTY_INPUTS := $(FLOW_LIB) flow/view_liberty.tcl flow/top_timing.tcl flow/view_bound.py
 GDS_INPUTS := scripts/stream_gds.py /opt/orfs/flow/platforms/sky130hd/sky130hd.lyt
 
 gds: $(BUILD)/final.gds
@@ -114,9 +114,15 @@ $(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb $(BUILD)/views.inputs
 	HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl > $(BUILD)/views.log 2>&1 || { tail -20 $(BUILD)/views.log; exit 1; }
 
 # One session for each corner, since a session with two corners gives the
-# fast model the slow clock-to-output
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/view_liberty.inputs
-	VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/view_liberty.tcl > $(BUILD)/view_liberty_$*.log 2>&1 || { tail -20 $(BUILD)/view_liberty_$*.log; exit 1; }
+# fast model the slow clock-to-output. The model that write_timing_model gives
+# is then timed in a one-instance top beside the layout netlist and its
+# parasitics, and its arcs are moved to bound the flat timing.
+MODEL_DIR := $(BUILD)/model
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/view_liberty.inputs $(HANDOFF)/$(DESIGN).lef
+	VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF) MODEL_DIR=$(MODEL_DIR) $(OPENROAD) flow/view_liberty.tcl > $(BUILD)/view_liberty_$*.log 2>&1 || { tail -20 $(BUILD)/view_liberty_$*.log; exit 1; }
+	TOP_CORNER=$* TOP_KIND=flat TOP_VIEWS=$(HANDOFF) TOP_OUT=$(MODEL_DIR)/flat_$*.tsv sta -no_init -exit flow/top_timing.tcl > $(MODEL_DIR)/flat_$*.log 2>&1 || { tail -20 $(MODEL_DIR)/flat_$*.log; exit 1; }
+	TOP_CORNER=$* TOP_KIND=model TOP_VIEWS=$(HANDOFF) TOP_MODEL=$(MODEL_DIR)/$(DESIGN)_$*.lib TOP_OUT=$(MODEL_DIR)/model_$*.tsv sta -no_init -exit flow/top_timing.tcl > $(MODEL_DIR)/model_$*.log 2>&1 || { tail -20 $(MODEL_DIR)/model_$*.log; exit 1; }
+	python3 flow/view_bound.py $(MODEL_DIR)/$(DESIGN)_$*.lib $(MODEL_DIR)/flat_$*.tsv $(MODEL_DIR)/model_$*.tsv $@
 
 # ACCEPTANCE
 # The hand-off views timed and checked as the top reads them. No prerequisite,
@@ -134,7 +140,7 @@ RELEASE_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corn
 release-views: views
 	cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/
 
-.PHONY: accept accept-bad release-views
+.PHONY: accept accept-bad release-views compare-builds
 
 early: $(BUILD)/place_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place_global.odb
@@ -170,6 +176,11 @@ scan-flush-bad:
 
 check-floorplan-bad: $(BUILD)/place_global.odb
 	tests/floorplan_bad/run.sh $(BUILD)/place_global.odb
+
+# Stage databases of this build against another build of the same commit
+OTHER ?=
+compare-builds:
+	scripts/compare_builds.sh $(BUILD) $(OTHER) build/compare
 
 picture: $(BUILD)/place.odb
 	PICTURE_ODB=$(BUILD)/place.odb PICTURE_PNG=runs/layout_placed.png openroad -python -exit scripts/layout_picture.py

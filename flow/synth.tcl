@@ -39,8 +39,12 @@ synth -top $design -run fine:check {*}$synth_args
 opt -purge
 
 # Registers take the names of their outputs before mapping, so that the
-# netlist keeps the RTL's register names.
+# netlist keeps the RTL's register names. splitnets adds the new wires in the
+# order of their addresses in memory, which changes from run to run, and every
+# later pass follows that order. sort puts them in name order, so that one
+# commit always gives one netlist.
 splitnets
+sort
 yosys rename -wire {t:*DFF*}
 
 # MAPPING
@@ -68,6 +72,7 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$port_buffer A X
 splitnets
+sort
 opt_clean -purge
 
 # REPORTS
