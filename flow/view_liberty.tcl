@@ -5,6 +5,9 @@ set start [clock seconds]
 set handoff_dir $build_dir/handoff
 if {[info exists ::env(HANDOFF_DIR)]} { set handoff_dir $::env(HANDOFF_DIR) }
 file mkdir $handoff_dir
+set model_dir $build_dir/model
+if {[info exists ::env(MODEL_DIR)]} { set model_dir $::env(MODEL_DIR) }
+file mkdir $model_dir
 
 # CORNER
 # One corner a session. With both flow corners loaded, the fast model takes the
@@ -54,8 +57,10 @@ set_input_transition $clock_transition $clock_ports
 
 # TIMING MODEL
 # write_timing_model leaves the library's comment empty. It is filled with the
-# caveat on the SRAM arcs, since the macro has a typical view only.
-set lib $handoff_dir/${design}_$corner.lib
+# caveat on the SRAM arcs, since the macro has a typical view only. This model
+# is not yet handed over: flow/view_bound.py moves its arcs to bound the flat
+# timing first.
+set lib $model_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib
 set in [open $lib]
 set text [read $in]

@@ -22,5 +22,30 @@ for step in layout ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
     status=1
   fi
 done
+
+# Each model against the flat timing of the layout netlist and its parasitics,
+# in the same one-instance top. No model may give a port more slack than the
+# layout does, beyond the tolerance.
+tolerance_ps=${ACCEPT_TOLERANCE_PS:-2}
+for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
+  echo "== bound $corner"
+  ok=1
+  for kind in flat model; do
+    TOP_CORNER=$corner TOP_KIND=$kind TOP_VIEWS=$views TOP_OUT=$out/${kind}_$corner.tsv \
+      timeout $limit sta -no_init -exit flow/top_timing.tcl > $out/${kind}_$corner.log 2>&1
+    code=$?
+    if [ $code -ne 0 ] || ! grep -q "^top_timing $kind $corner:" $out/${kind}_$corner.log; then
+      grep -E "^(Error|\[ERROR)" $out/${kind}_$corner.log
+      echo "bound $corner: the $kind top did not finish (exit code $code), see $out/${kind}_$corner.log"
+      ok=0
+    fi
+  done
+  if [ $ok = 1 ]; then
+    python3 scripts/model_check.py $out/flat_$corner.tsv $out/model_$corner.tsv $tolerance_ps > $out/bound_$corner.log 2>&1 || ok=0
+    cat $out/bound_$corner.log
+  fi
+  [ $ok = 1 ] || status=1
+done
+
 echo "ACCEPT $( [ $status = 0 ] && echo PASS || echo FAIL ) on $views"
 exit $status

@@ -9,6 +9,9 @@ DESIGN = "chiayi_de"
 MOVED_PIN = "pix_out_valid"
 SLOW_CORNER = "ss_100C_1v60"
 LATE_NS = 5.0
+EARLY_PIN = "pix_in_valid"
+TYPICAL_CORNER = "tt_025C_1v80"
+EARLY_NS = 0.1
 
 
 def move_to_west(text, pin):
@@ -49,6 +52,31 @@ def later_output(text, pin, late):
     return text[:start] + shifted + text[end:]
 
 
+def easier_setup(text, pin, early):
+    """The pin's setup constraints shrink by early ns, so that the model is optimistic."""
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        sys.exit(f"no pin {pin} in the model")
+    depth, end = 0, text.index("{", start)
+    for end in range(end, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    body = text[start:end]
+    setup = re.search(r"timing\(\)\s*\{[^{}]*timing_type\s*:\s*setup_rising;.*?\n      \}", body, re.S)
+    if not setup:
+        sys.exit(f"pin {pin} has no setup check")
+
+    def shift(table):
+        numbers = [f"{float(value) - early:.5f}" for value in table.group(2).split(",")]
+        return f'{table.group(1)}values("{",".join(numbers)}");'
+
+    shifted, count = re.subn(r'((?:rise|fall)_constraint\([^)]*\)\s*\{[^}]*?)values\("([^"]*)"\);', shift, setup.group(0))
+    if count != 2:
+        sys.exit(f"pin {pin}: {count} setup tables, 2 expected")
+    return text[:start] + body.replace(setup.group(0), shifted) + text[end:]
+
+
 def main():
     good, bad = Path(sys.argv[1]), Path(sys.argv[2])
     bad.mkdir(parents=True, exist_ok=True)
@@ -56,12 +84,21 @@ def main():
                                                    (SLOW_CORNER, "tt_025C_1v80", "ff_n40C_1v95")]
     for name in names:
         shutil.copyfile(good / name, bad / name)
+    # The layout netlist and parasitics stay as they are, for the flat timing
+    for name in [f"{DESIGN}.v"] + [f"{DESIGN}_{rc}.spef" for rc in ("slow", "typical", "fast")]:
+        link = bad / name
+        if link.is_symlink() or link.exists():
+            link.unlink()
+        link.symlink_to((good / name).resolve())
     lef = bad / f"{DESIGN}.lef"
     lef.write_text(move_to_west(lef.read_text(), MOVED_PIN))
     model = bad / f"{DESIGN}_{SLOW_CORNER}.lib"
     model.write_text(later_output(model.read_text(), MOVED_PIN, LATE_NS))
+    typical = bad / f"{DESIGN}_{TYPICAL_CORNER}.lib"
+    typical.write_text(easier_setup(typical.read_text(), EARLY_PIN, EARLY_NS))
     print(f"{lef}: {MOVED_PIN} moved to the west edge")
     print(f"{model}: {MOVED_PIN} clock-to-output {LATE_NS} ns later")
+    print(f"{typical}: {EARLY_PIN} setup {EARLY_NS} ns shorter")
 
 
 if __name__ == "__main__":
