@@ -53,6 +53,15 @@ Fixes
 Trials
 ------
 
+Trial t4a started from commit 548221bec59b, the last before 1a3bbcb, with
+the change of commit 1a3bbcb uncommitted, less the grouping of a branch net's
+registers. Its ``add_leaf_buffers`` in flow/trees.tcl still put one leaf
+buffer at the centre of all the registers it took off a branch net. Trial
+t4b added that grouping and ran the flow of commit 1a3bbcb as committed. The
+exact commit under t4a is not recorded. No commit from 9ddf553 (run closure)
+to 548221b changed a flow file, so its flow was that of run closure with the
+change either way.
+
 The first trial (t4a) left three registers at 176 ps at tt. They were on one
 leaf buffer that ``add_leaf_buffers`` had put at the centre of three registers
 of one branch net, 609 um apart::

@@ -86,3 +86,9 @@ The net left over 150 um is CS4 ``clk0``, whose leaf net also reaches
 other sinks. Antenna repair at global route left 3 nets to the detailed
 router, against 2 before. The fix went into commit 47dec72, and run
 closure4 starts from it.
+
+This trial is run pin_rows in the run table. It started from commit
+00ba100b2591, the commit of this run, with the fix uncommitted: the
+procedure ``close_macro_pin_rows`` in flow/trees.tcl and its call before
+global routing in flow/route_global.tcl. No commit came between 00ba100 and
+47dec72.

@@ -46,3 +46,10 @@ slew or capacitance miss::
     [WARNING FLW-0120] Detailed route stopped on 1 pins without access points, 1 wires removed, attempt 2.
     eco round 1: setup 0.521 ns, hold 0.024 ns, 1 slew and capacitance misses
     eco round 2: setup 0.521 ns, hold 0.024 ns, 0 slew and capacitance misses
+
+That trial is run eco_access in the run table. It started from commit
+a2170ca66ff5 with the retry in flow/eco.tcl (``route_round``) uncommitted,
+and that retry went into commit 19b0902. The commits after 47dec72 up to
+a2170ca changed documents only, so its flow was that of this run with the
+retry. Whether it also had the one line of commit 827b75d, which closes the
+pin rows before each incremental global route of the ECO, is not recorded.

@@ -91,3 +91,9 @@ driver::
 
     eco round 0: setup 0.448 ns, hold 0.005 ns, 13 slew and capacitance misses, 9 clock pins over 0.150 ns at tt
     [INFO FLW-0121] ECO clock pin slew repair: 1 of 1 leaf drivers resized.
+
+That trial is run eco_clock in the run table. It started from commit
+5c044eda9723 with the ECO part of the fix uncommitted: ``slow_clock_pins``
+and ``upsize_clock_leaves`` in flow/eco.tcl and ``eco_clock_slew_ns`` in
+flow/chiayi_de/eco.tcl. It ran the ECO stage alone, so the balance change of
+commit e46eb1c took no part in it.

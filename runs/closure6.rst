@@ -66,7 +66,9 @@ Causes and fixes
   for clock nets (buf_8, every 250 um, loads grouped within 150 um; commit
   5b7e6bf). On this run's routed database the stage put 8 repeaters on the
   two nets and ended round 1 with no slew or capacitance miss, setup
-  +0.517 ns and hold +0.039 ns.
+  +0.517 ns and hold +0.039 ns. That trial, run eco_repeat in the run table,
+  started from commit f42afcadf394 with the change of commit 5b7e6bf
+  uncommitted in flow/eco.tcl, flow/chiayi_de/eco.tcl and flow/trees.tcl.
 * Port skew and spread. The latest registers are the SRAM capture registers,
   behind their capture gate and a tree of two levels below it. They are 4%
   of the registers, so the balance target at the 95th percentile
@@ -84,5 +86,14 @@ Causes and fixes
   slew and capacitance misses              0                  0
   clock pin slew at tt                     134 ps             134 ps
   ======================================== ================== ==================
+
+  That trial, run balance99 in the run table, changed only
+  ``clock_balance_percentile`` in flow/chiayi_de/clock.tcl, from 0.95 to
+  0.99. We give commit f42afcadf394 as its start, the last commit that
+  certainly came before it. The trial ran after the sign-off's clock check
+  of this run and before commit d92769e, and commit 5b7e6bf was made in that
+  time. Whether the trial had it checked out is not recorded. That commit
+  changes the tree stage only by moving the clock repeaters into a shared
+  procedure, with the same result.
 
 Neither fix has been through a clean run.

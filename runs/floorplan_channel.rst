@@ -7,6 +7,12 @@ four threads, with the flow of commit 1a3bbcb and one change: narrow gaps of
 west edge. Synthesis is run closure2's. It was judged at global route and
 not routed further.
 
+The trial started from commit 1a3bbcbf6eb4. Its one change was
+``narrow_gap`` in flow/chiayi_de/floorplan.tcl, which went into commit
+00ba100 unchanged. Commits ac96ae6 and b3c6537 came between 1a3bbcb and the
+trial's first record (fab7d82), and whether either was checked out is not
+recorded. They changed documents, a run record and the pending list only.
+
 Cause
 -----
 
@@ -76,5 +82,14 @@ A second trial on the same placement moved every register off branch nets
 (148 nets, 1,414 clock pins behind leaf buffers). The spread fell to 0.878 ns
 at ss and 0.349 ns at ff, still over 0.8 ns at ss, with setup at -0.183 ns
 at global route and two capacitance misses at SRAM read outputs. Neither
-change is in the flow. The balance has to treat the leaves of one branch
-together before the channel can be taken.
+change was in the flow then. The balance has to treat the leaves of one
+branch together before the channel can be taken.
+
+The second trial started from commit fab7d82fe5a6 with the first trial's
+placement and a change to the leaf buffers of the tree stage
+(flow/trees.tcl) that took every register off a branch net, whatever its span
+or slew. That change never went into the flow. Commit 00ba100 gave leaf
+buffers to a branch net's early registers in the balance instead. The trial
+probably ran beside run ci_clone3, a clone of commit fd42603, so commits
+06c0cee and fd42603 may already have been made. No commit from fab7d82 to
+bf0c841, which added this trial, changed the tree or global route stage.

@@ -65,3 +65,17 @@ taps outside the rows        1,540        0
 
 This database was not placed in detail, because the RTL moved to radius 1
 (seven macros) during the run. The fixes were carried into that run.
+
+Starting point
+--------------
+
+The run started from commit 0d05d8c22b90 at radius 2, as run synth_mapping
+did, with the flow of that run and its delay mapping still uncommitted. Both
+fixes above went into commit e5c180ea9135 with the flow: the scan port
+budgets in signoff/chiayi_de.toml and the cut of the rows under hard
+blockages in flow/chiayi_de/floorplan.tcl.
+
+The doubts noted for run synth_mapping hold here too. Commit 9ef4745cccd8
+(bench, test cases and documents) may have been checked out, and the line
+store and statistics may still have been uncommitted, although the register
+names in the paths above match 0d05d8c.

@@ -127,3 +127,24 @@ are therefore optimistic by about 1.3 ns on long paths.
 
 Not judged here: hold (the clocks are ideal until the tree), the crossings
 check, and detailed routing.
+
+Starting point
+--------------
+
+Every run here started from commit 8dc8adba79d7, which set the radius to 1.
+The flow of run place_first and its two fixes were still uncommitted and went
+into commit e5c180ea9135. Commit e3a5d2695162 came between the two, and
+which of these runs had it checked out, if any, is not recorded. It changes
+the bench and the test cases only, so no input of the flow differs.
+
+The runs differ as follows:
+
+* In the first run (+0.189 ns after global and +0.424 ns after detailed
+  placement) the mapped cells kept Yosys's internal names through
+  flattening, so they did not carry their unit's instance name.
+* From the second run on, synthesis gave the mapped cells public names
+  before flattening (flow/synth.tcl), a change that went into e5c180e. The
+  third run repeated the second on the same inputs.
+* The global route of the second run's place.odb ran from a script outside
+  the flow. Its layer adjustments went into the global route stage in commit
+  5adda47e043d, and the script itself was never committed.

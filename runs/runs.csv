@@ -1,14 +1,14 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
-synth_mapping,2026-12-22,uncommitted,floorplan,-6.340,,,,,411688,49039,"radius 2, Yosys ABC script; worst data slack with ideal wires"
-synth_mapping,2026-12-22,uncommitted,floorplan,2.090,,,,,473057,77775,"radius 2, -noabc and own delay script; worst data slack with ideal wires"
-place_first,2026-12-22,uncommitted,place_global,-0.274,-0.659,0.052,0.099,,550196,81634,"radius 2, nine macros; early sdc failed on port budgets; detailed placement stopped on taps under blockages"
-place_radius1,2026-12-22,uncommitted,place_global,0.189,0.000,0.052,0.099,,458372,66626,"radius 1, seven macros, before mapped cells took unit names"
-place_radius1,2026-12-22,uncommitted,place,0.424,0.000,0.055,,,458372,66626,"radius 1, before mapped cells took unit names"
-place_radius1,2026-12-22,uncommitted,place_global,0.216,0.000,0.052,0.100,,457987,66530,"radius 1, mapped cells named by unit"
-place_radius1,2026-12-22,uncommitted,place,0.105,0.000,0.055,,,457987,66530,"radius 1, detailed placement 23 s"
-place_radius1,2026-12-22,uncommitted,global_route,-1.190,-22.670,,0,,457987,66530,"experiment on the place.odb above, adjustments 0.45/0.35/0.10/0.10, not part of the flow"
-place_radius1,2026-12-22,uncommitted,place_global,0.032,0.000,0.052,0.099,,457528,66483,"radius 1, same inputs rerun; early PARTIAL with 5 checks passed, check_floorplan all passed"
-place_radius1,2026-12-22,uncommitted,place,0.313,0.000,0.055,,,457528,66483,"radius 1, same inputs rerun; the database in build/chiayi_de"
+synth_mapping,2026-12-22,0d05d8c22b90,floorplan,-6.340,,,,,411688,49039,"radius 2, Yosys ABC script; worst data slack with ideal wires"
+synth_mapping,2026-12-22,0d05d8c22b90,floorplan,2.090,,,,,473057,77775,"radius 2, -noabc and own delay script; worst data slack with ideal wires"
+place_first,2026-12-22,0d05d8c22b90,place_global,-0.274,-0.659,0.052,0.099,,550196,81634,"radius 2, nine macros; early sdc failed on port budgets; detailed placement stopped on taps under blockages"
+place_radius1,2026-12-22,8dc8adba79d7,place_global,0.189,0.000,0.052,0.099,,458372,66626,"radius 1, seven macros, before mapped cells took unit names"
+place_radius1,2026-12-22,8dc8adba79d7,place,0.424,0.000,0.055,,,458372,66626,"radius 1, before mapped cells took unit names"
+place_radius1,2026-12-22,8dc8adba79d7,place_global,0.216,0.000,0.052,0.100,,457987,66530,"radius 1, mapped cells named by unit"
+place_radius1,2026-12-22,8dc8adba79d7,place,0.105,0.000,0.055,,,457987,66530,"radius 1, detailed placement 23 s"
+place_radius1,2026-12-22,8dc8adba79d7,global_route,-1.190,-22.670,,0,,457987,66530,"experiment on the place.odb above, adjustments 0.45/0.35/0.10/0.10, not part of the flow"
+place_radius1,2026-12-22,8dc8adba79d7,place_global,0.032,0.000,0.052,0.099,,457528,66483,"radius 1, same inputs rerun; early PARTIAL with 5 checks passed, check_floorplan all passed"
+place_radius1,2026-12-22,8dc8adba79d7,place,0.313,0.000,0.055,,,457528,66483,"radius 1, same inputs rerun; the database in build/chiayi_de"
 ci_clone,2026-12-22,ea1d804,place_global,0.240,0.000,,,,,,"fresh clone with an empty HOME through .ci/run: model tests, function checks on both kits with mutants, flow, early sign-off and floorplan checks all passed"
 place_reconstruct_split,2026-12-22,2c1e283,place_global,0.828,0.000,0.052,,,468382,66809,"reconstruction products split over two stages"
 place_reconstruct_split,2026-12-22,2c1e283,place,0.556,0.000,0.055,,,468382,66809,"reconstruction products split over two stages; worst unit line_store"
@@ -38,11 +38,11 @@ closure,2026-12-23,9ddf553,route_detail,,,,,0,,,"62 min, clean after six iterati
 closure,2026-12-23,9ddf553,eco,0.107,0.000,0.030,,0,503234,71277,"extracted; 41 hold buffers, 16 slew misses left"
 closure,2026-12-23,9ddf553,final,0.543,0.000,0.030,,0,503234,71277,"sign-off: SIGNOFF FAIL, 25 passed; slack (tt hold -0.025 ns), clocks (tt slew 166 ps), electrical (17 pins) then listed; DRC and LVS clean; 2 h 57 min"
 closure,2026-12-23,f5c54e1,final,0.543,0.000,-0.025,,0,503234,71277,"--only rebuilt,slack,clocks,electrical on the closing build: rebuilt passes, the three failing checks all pending"
-clock_wires,2026-12-23,uncommitted,cts,0.184,0.000,0.022,,,493962,68502,"t4a from run closure's placement: repeaters on 17 clock nets, read clock chains from gate to clk1, leaves of 20 within 120 um, hold at ss tt ff"
-clock_wires,2026-12-23,uncommitted,route_global,-0.082,-0.082,0.051,0,,504428,71033,"t4a: 0 slew misses; clock pin slew at tt 176 ps on 3 pins of one leaf 609 um wide"
+clock_wires,2026-12-23,548221bec59b,cts,0.184,0.000,0.022,,,493962,68502,"t4a from run closure's placement: repeaters on 17 clock nets, read clock chains from gate to clk1, leaves of 20 within 120 um, hold at ss tt ff"
+clock_wires,2026-12-23,548221bec59b,route_global,-0.082,-0.082,0.051,0,,504428,71033,"t4a: 0 slew misses; clock pin slew at tt 176 ps on 3 pins of one leaf 609 um wide"
 clock_wires,2026-12-23,1a3bbcb,cts,0.184,0.000,0.022,,,494298,68542,"t4b: branch registers grouped into leaf clusters"
 clock_wires,2026-12-23,1a3bbcb,route_global,-0.008,-0.008,0.051,0,,504943,71116,"t4b: 0 slew misses, clock report passes, clock pin slew at tt 138 ps with global route parasitics"
-floorplan_channel,2026-12-23,uncommitted,route_global,0.026,0.000,0.032,0,,504982,70939,"narrow gaps 70 um, LS0 30 um from the west edge, four threads: 0 slew misses, worst SRAM input slew 0.311 ns; 1 capacitance miss (CS4 dout1[3]); pix_clk spread 1.015 ns at ss fails our clock report"
+floorplan_channel,2026-12-23,1a3bbcbf6eb4,route_global,0.026,0.000,0.032,0,,504982,70939,"narrow gaps 70 um, LS0 30 um from the west edge, four threads: 0 slew misses, worst SRAM input slew 0.311 ns; 1 capacitance miss (CS4 dout1[3]); pix_clk spread 1.015 ns at ss fails our clock report"
 eco_resize,2026-12-23,fab7d82,eco,0.667,0.000,0.031,,,506870,71324,"ECO on run closure2's routing, six threads: drivers of slow data nets resized; 16 slew misses to 1 (LS0 clk0, 1.32 ns)"
 closure2,2026-12-23,1a3bbcb,place_global,0.964,0.000,0.052,,,468028,66793,"clean checkout, make signoff on eight threads"
 closure2,2026-12-23,1a3bbcb,cts,0.463,0.000,0.014,,,495097,68566,"37 clock repeaters on 20 nets, hold at ss tt ff"
@@ -52,31 +52,31 @@ closure2,2026-12-23,1a3bbcb,eco,0.667,0.000,0.029,,0,506862,71324,"extracted, ss
 closure2,2026-12-23,1a3bbcb,final,0.593,0.000,0.030,,0,506862,71324,"sign-off: SIGNOFF FAIL, 28 passed, electrical failed (LS0 clk0 1.322 ns, 15 pins at 0.758 ns); hold tt +0.085 ns, clock pin slew 122 ps; own checks pass; 3 h 2 min"
 closure2,2026-12-23,06c0cee,final,0.593,0.000,0.030,,0,506862,71324,"--only electrical,rebuilt on the closing build: rebuilt passes, electrical open (pending)"
 ci_clone3,2026-12-23,fd42603,place_global,0.872,0.000,0.051,,,467746,66740,"fresh clone, empty HOME, .ci/run: passed in 34.1 min beside a four-thread clock tree trial; global placement 1,549 s on six threads"
-floorplan_channel,2026-12-23,uncommitted,route_global,-0.183,-0.183,0.038,0,,507264,71011,"second trial, every register off branch nets: pix_clk spread 0.878 ns at ss (fails 0.8), 2 capacitance misses"
+floorplan_channel,2026-12-23,fab7d82fe5a6,route_global,-0.183,-0.183,0.038,0,,507264,71011,"second trial, every register off branch nets: pix_clk spread 0.878 ns at ss (fails 0.8), 2 capacitance misses"
 closure3,2026-12-23,00ba100,place_global,0.695,0.000,0.052,,,467433,66758,"fresh clone, 8 threads; narrow gaps 70 um"
 closure3,2026-12-23,00ba100,cts,0.515,0.000,0.025,,,497119,68642,"balance by leaf buffers on branch nets: pix_clk spread 0.372 ns ss, 0.146 ns ff (estimates)"
 closure3,2026-12-23,00ba100,route_global,-0.364,-0.364,0.044,0,,507001,70814,"CS4 dout1[16] routed 738 um round (0.13 pF); stopped in detailed route"
-pin_rows,2026-12-23,uncommitted,route_global,0.064,0.000,0.050,0,,507703,71004,"closure3's tree database, pin rows closed: no capacitance or slew miss, spread 0.505 ns ss"
+pin_rows,2026-12-23,00ba100b2591,route_global,0.064,0.000,0.050,0,,507703,71004,"closure3's tree database, pin rows closed: no capacitance or slew miss, spread 0.505 ns ss"
 closure4,2026-12-23,47dec72,place_global,0.691,0.000,0.052,,,467040,66638,"fresh clone, 8 threads"
 closure4,2026-12-23,47dec72,cts,0.371,0.000,0.030,,,495005,68425,
 closure4,2026-12-23,47dec72,route_global,-0.055,-0.055,0.050,0,,504304,70498,"pin rows closed: no slew or capacitance miss"
 closure4,2026-12-23,47dec72,route_detail,,,,,0,,,"24 min; antennas 57, 4, 0 nets"
 closure4,2026-12-23,47dec72,eco,,,,,,,,"stopped: DRT-1231 on a pin that the round did not move"
-eco_access,2026-12-23,uncommitted,eco,0.521,0.000,0.024,,,,,"closure4's routing, 4 threads: stop caught, one wire removed, 0 slew and capacitance misses after two rounds"
+eco_access,2026-12-23,a2170ca66ff5,eco,0.521,0.000,0.024,,,,,"closure4's routing, 4 threads: stop caught, one wire removed, 0 slew and capacitance misses after two rounds"
 closure5,2026-12-24,827b75d,place_global,0.692,0.000,0.052,,,467844,66791,"fresh clone, 8 threads"
 closure5,2026-12-24,827b75d,cts,0.461,0.000,0.019,,,496018,68558,
 closure5,2026-12-24,827b75d,route_global,-0.002,-0.002,0.047,0,,506512,70949,"no slew or capacitance miss"
 closure5,2026-12-24,827b75d,route_detail,,,,,0,,,"24 min; antennas 68, 4, 0 nets"
 closure5,2026-12-24,827b75d,eco,0.448,0.000,0.030,,0,507035,71140,"1 round: 2 drivers resized, 5 hold buffers; 0 slew and capacitance misses"
 closure5,2026-12-24,2fb3887,final,0.448,0.000,0.030,,0,507035,71140,"sign-off: SIGNOFF FAIL, 28 passed, clocks failed (154 ps on 9 clock pins at tt); electrical passes; setup +0.297 ns, hold ff +0.029 ns; our clock report spread 0.814 ns fails"
-eco_clock,2026-12-24,uncommitted,eco,0.448,0.000,0.030,,,,,"closure5's routing: 1 leaf driver resized, 0 clock pins over 150 ps at tt"
+eco_clock,2026-12-24,5c044eda9723,eco,0.448,0.000,0.030,,,,,"closure5's routing: 1 leaf driver resized, 0 clock pins over 150 ps at tt"
 closure6,2026-12-24,e46eb1c,cts,0.282,0.000,0.022,,,496327,68570,"balance leaf buffers grouped as leaf clusters"
 closure6,2026-12-24,e46eb1c,route_global,0.000,0.000,0.048,0,,506222,70906,"no slew or capacitance miss"
 closure6,2026-12-24,e46eb1c,route_detail,,,,,0,,,"24 min; antennas 62, 3, 0 nets"
 closure6,2026-12-24,e46eb1c,eco,0.517,0.000,0.039,,0,506716,71077,"19 slew misses left on two buf_16 nets"
 closure6,2026-12-24,e46eb1c,final,0.565,0.000,0.028,,0,506716,71077,"sign-off: SIGNOFF FAIL, 27 passed, electrical (19 pins, 0.836 ns) and clocks (port skew 0.607 ns, SRAM capture registers); clock pin slew 114 ps passes"
-eco_repeat,2026-12-24,uncommitted,eco,0.517,0.000,0.039,,,,,"closure6's routing: 8 repeaters on the two nets, 0 slew and capacitance misses"
-balance99,2026-12-24,uncommitted,route_global,0.025,0.000,0.050,0,,509535,71292,"closure6's placement, target at the 99th percentile: spread 0.439 ns ss, latest register 0.258 ns after the mean"
+eco_repeat,2026-12-24,f42afcadf394,eco,0.517,0.000,0.039,,,,,"closure6's routing: 8 repeaters on the two nets, 0 slew and capacitance misses"
+balance99,2026-12-24,f42afcadf394,route_global,0.025,0.000,0.050,0,,509535,71292,"closure6's placement, target at the 99th percentile: spread 0.439 ns ss, latest register 0.258 ns after the mean"
 closure7,2026-12-24,45bb2c6,cts,0.720,0.000,0.026,,,497969,68752,"balance target at the 99th percentile (5.434 ns)"
 closure7,2026-12-24,45bb2c6,route_global,0.027,0.000,0.051,0,,507739,71049,"no slew or capacitance miss"
 closure7,2026-12-24,45bb2c6,route_detail,,,,,0,,,"24 min; antennas 54, 3, 0 nets"

@@ -39,3 +39,21 @@ core grows with it under the 46% rule (3.66 x 1.83 mm instead of 3.61 x
 by sizing alone. Both columns were timed at the floorplan only. The choice
 was confirmed at global placement, where the worst slack was -0.27 ns
 (place_first).
+
+Starting point
+--------------
+
+Both syntheses started from commit 0d05d8c22b90, the first with every unit of
+the RTL, built at radius 2. The synthesis and floorplan scripts, the kit setup
+and the timing script were not yet committed. The first column used Yosys's
+default ABC script, a setting that never went into the flow. The second used
+``synth -noabc`` with flow/abc_delay.script, and that mapping went into commit
+e5c180ea9135 with the rest of the flow.
+
+Two points are not certain. Commit 9ef4745cccd8 followed 0d05d8c within two
+minutes and may have been checked out, but it holds the bench, the test cases
+and documents and changes no RTL, flow or constraint file. The commit times
+also suggest that the line store and statistics were still uncommitted when
+these syntheses ran, because the radius moved to 1 during run place_first and
+that move was committed in 8dc8adba79d7 four minutes after 0d05d8c. The
+register names in our reports match the RTL of 0d05d8c.
