@@ -157,8 +157,9 @@ Layout review
 
 The routed database of run route_final and its sign-off were read against the
 plan (R-1 to R-10), and so were those of run closure (R-11), run closure2
-and the global route of run closure3 (R-12). Each finding is
-fixed in the flow stage where it arises.
+and the global route of run closure3 (R-12). R-13 to R-16 come from a clean
+build of release 1.2 in a fresh clone, and from the hand-off models timed as
+the top uses them. Each finding is fixed in the flow stage where it arises.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +294,43 @@ fixed in the flow stage where it arises.
        travel along the gcell row at each macro edge closed over its pins
        before global routing.
      - runs floorplan_channel, closure3, closure4 and closure7
+   * - R-13
+     - high
+     - Two clean builds of one commit at eight threads gave different
+       layouts: a fresh clone of release 1.2 reached +0.370 ns at sign-off
+       against +0.511 ns for run closure7, the released views could not be
+       rebuilt, and the recorded figures did not repeat. Synthesis gave the
+       same cell count but another netlist, since splitnets adds its wires in
+       the order of their memory addresses.
+     - ``sort`` after each ``splitnets`` in synthesis. Placement from one
+       floorplan was found to repeat exactly at eight threads, with and
+       without address randomization. ``make compare-builds`` compares two
+       builds stage by stage.
+     - runs repeatability and rel13a/rel13b
+   * - R-14
+     - high
+     - The timing models were more optimistic than the layout's flat timing
+       in every port group, up to 466 ps for pixel input setup and 2.1 ns
+       for pixel output hold at ss, because ``write_timing_model`` sets the
+       derates aside and gives each clocked output its latest table only.
+     - Each model is timed in a one-instance top against the layout netlist
+       and its SPEF, and its arcs are moved by the optimism found, with a
+       second, earliest clock-to-output arc. ``make accept`` repeats the
+       comparison with a 2 ps tolerance.
+     - runs model_bound; make accept-bad
+   * - R-15
+     - medium
+     - The README said that one clean ``make signoff`` gave SIGNOFF PASS,
+       but run closure7 had views copied into its clone and its commit
+       moved before its sign-off step.
+     - A release's figures come from a clean ``make signoff`` of the release
+       commit with nothing added to the clone, and the README names that
+       commit and run.
+     - runs rel13a/rel13b and the release run
+   * - R-16
+     - low
+     - Nineteen rows of the run table named ``uncommitted`` for a commit, so
+       those trials could not be repeated.
+     - Each row names the commit that its trial started from, and its run
+       record gives the change it ran with.
+     - runs.csv

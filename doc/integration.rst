@@ -267,35 +267,23 @@ ss are ``pix_in_valid``, ``pix_in_sof``, ``pix_out_data[7]``,
 for pixel input hold (``pix_in_data[5]``) and the latest pixel output
 (``pix_out_data[9]``).
 
-The table below is from run closure and was not repeated on run closure7.
-It sets each model of run closure against the budgets, with the SDC's
-uncertainty (0.38 ns setup, 0.05 ns hold), and gives beside it the block's own
-port slack on the flat final database of that run under its own SDC:
-
-=================== ============= ============= ============= =============
-Ports               ss, model     ss, flat      ff, model     ff, flat
-                    setup / hold  setup / hold  setup / hold  setup / hold
-=================== ============= ============= ============= =============
-pixel input         1.24 / 1.50   0.55 / 0.92   5.31 / 0.47   5.05 / 0.27
-pixel output        3.49 / 1.46   3.34 / 0.94   5.55 / 0.47   5.52 / 0.29
-register input      14.14 / 0.62  13.80 / 0.44  17.87 / 0.14  17.74 / 0.09
-register output     17.98 / 1.07  17.89 / 1.01  19.07 / 0.33  19.06 / 0.29
-=================== ============= ============= ============= =============
-
-The model columns come from an OpenSTA session on the hand-off models of run
-closure with propagated clocks and that run's mean arrivals (4.862 and
-1.812 ns for ``pix_clk``, 1.284 and 0.495 ns for ``reg_clk``, at ss and ff).
-The flat columns come from an OpenROAD session on its final database with the
-flow's extracted parasitics and ``constraints/func.sdc``. All slacks are in
-ns.
-
-Every budget is met in both. Note that the models are more optimistic than the
-flat analysis in every row, most of all for pixel input setup at ss. We read
-most of the difference as the spread between early and late arrival that the
-5% derates give the block's own clock tree, which a model with one arc per pin
-does not keep, and the rest as the reference register's derated arrival,
-which the block's SDC uses in place of the mean. A top that times against the
-models should keep the flat figures as the ones that hold.
+The models bound the layout. Each one is timed in a one-instance top with
+the constraints above and a lag of 0, once as the model and once as the
+layout netlist with the SPEF of its corner, the sign-off's 5% derates (10% on
+the SRAM) and the functional mode. Where the model gave a port more slack,
+its arc is moved by the difference before it is handed over
+(``flow/view_bound.py``), because ``write_timing_model`` sets the derates
+aside and writes one clock-to-output table, the latest, which the top would
+also read for hold. Each clocked output therefore has a second arc, the
+earliest clock-to-output, under ``when : "!scan_mode"``. The models carry
+the block's derates, so a derate that the top puts on them only adds
+pessimism. ``make accept`` repeats the comparison on the hand-off
+views and fails if a model gives any port more slack than the layout by more
+than 2 ps (runs model_bound). At the stated driver (buf_2), load (10 fF) and
+clock pin transition (150 ps) the models equal the layout to within 0.05 ps
+in every group, so they are neither optimistic nor pessimistic there. A
+weaker driver slows the layout's input paths but not the models' scalar
+checks.
 
 The resets are asynchronous. Their model arcs (a recovery check on the first
 flop of each synchronizer) need no relation at the top, since the release is

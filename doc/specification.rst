@@ -882,6 +882,13 @@ File                                      Contents
   transition instead. Data inputs keep the buf_2 driver of the port limits.
 * The SRAM has a typical view only, derated by 10%. Every arc through a macro
   is an estimate, and each model says so in its comment attribute.
+* The model writer sets the derates aside and writes the latest
+  clock-to-output only. Each model is therefore timed in a one-instance top
+  beside the layout netlist and its SPEF, under the sign-off's derates, and
+  every arc that gave more slack than the layout is moved by the difference.
+  Each clocked output gets a second, earliest clock-to-output arc under
+  ``when : "!scan_mode"``, because the timer keeps one arc for a pin pair,
+  role and condition.
 * The SDC's port budgets are measured from the clock pin of the register
   nearest the mean arrival (``-reference_pin``), so the receiving team needs
   no script of ours to read it.

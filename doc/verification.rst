@@ -573,5 +573,17 @@ size must equal the frozen outline, every pin must lie on its stated edge
 and layer, the pin-order file must equal the LEF, and every signal pin that
 has a cell on its net must carry antenna areas. ``make accept-bad``
 (``tests/accept/bad_views.sh``) moves ``pix_out_valid`` to the west edge of a
-copied LEF and slows its clock-to-output by 5 ns in a copied ss model, and
-the check must fail on both.
+copied LEF, slows its clock-to-output by 5 ns in a copied ss model and
+shortens the setup of ``pix_in_valid`` by 0.1 ns in a copied tt model, and
+the check must fail on all three.
+
+The same run holds each model to the layout. ``flow/top_timing.tcl`` times
+the one-instance top once with the model and once with the hand-off netlist
+and the SPEF of the corner, under the sign-off's derates and the functional
+mode, and ``scripts/model_check.py`` compares the setup and hold slack of
+every port and edge. A model that gives any port more slack than the layout
+by more than 2 ps, or lacks a path that the layout has, fails the run. It
+prints for each group how far the model lies below the layout, which is its
+pessimism. The damaged tt model fails it on pixel input setup, and the
+damaged ss model on pixel output hold, since the earliest clock-to-output arc
+moves with the latest.

@@ -82,3 +82,10 @@ closure7,2026-12-24,45bb2c6,route_global,0.027,0.000,0.051,0,,507739,71049,"no s
 closure7,2026-12-24,45bb2c6,route_detail,,,,,0,,,"24 min; antennas 54, 3, 0 nets"
 closure7,2026-12-24,45bb2c6,eco,0.504,0.000,0.031,,0,508514,71259,"two rounds, 4 repeaters on one net, 0 slew and capacitance misses"
 closure7,2026-12-24,45bb2c6,final,0.504,0.000,0.031,,0,508514,71259,"sign-off: SIGNOFF PASS, 29 passed; setup +0.511, hold ff +0.030, port skew 0.171 ns; our checks pass"
+repeatability,2026-12-24,c778517,place_global,1.067,0.000,0.052,,,467908,66751,"closure7's floorplan, four runs at 8 threads (two under setarch -R) and one at 1 thread: the same DEF and database, equal to closure7's"
+repeatability,2026-12-24,c778517,synth,,,,,,,62789,"two syntheses in two folders: different netlists from splitnets on; with sort after splitnets (adbf906) identical, 63,188 cells"
+rel13a,2026-12-24,d43554f,place_global,0.235,0.000,0.052,,,464873,66896,"clean make signoff, 8 threads; rel13b beside it gave the same database at every stage"
+rel13a,2026-12-24,d43554f,cts,0.059,0.000,0.020,,,495509,68862,"equal to rel13b"
+rel13a,2026-12-24,d43554f,route_global,0.004,0.000,0.042,0,,505076,70924,"equal to rel13b"
+rel13a,2026-12-24,d43554f,eco,0.308,0.000,0.030,,0,505675,71141,"equal to rel13b"
+rel13a,2026-12-24,d43554f,final,0.308,0.000,0.030,,0,505675,71141,"sign-off: SIGNOFF FAIL, 28 passed, rebuilt failed (views of the old netlist); setup +0.256, hold ff +0.029; our checks pass, accept with model bound at every corner; rel13b gave the same verdict lines, views and figures; 89 min"

@@ -171,8 +171,11 @@ def main():
             print(f"stream_gds: {error}", file=sys.stderr)
         fail(f"{gds_file.name} not written")
 
+    # Without the write time in each structure, one database gives one file
     gds_file.parent.mkdir(parents=True, exist_ok=True)
-    layout.write(str(gds_file))
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(str(gds_file), save)
     print(f"wrote {gds_file} in {time.time() - start:.0f} s")
 
 
