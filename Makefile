@@ -188,6 +188,31 @@ picture: $(BUILD)/place.odb
 picture-routed: $(BUILD)/final.odb
 	PICTURE_ODB=$(BUILD)/final.odb PICTURE_PNG=runs/layout_routed.png openroad -python -exit scripts/layout_picture.py
 
+# ECO 1
+# The output range is an ECO on the routed database of release 1.3. Its RTL,
+# model, bench and case generator change by eco/output_range.patch, applied
+# to a copy, so that the frozen sources still rebuild release 1.3.
+ECO1_SRC := build/eco1/src
+eco1-src:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl model tb tests flow constraints designs Makefile $(ECO1_SRC)/
+	patch -s -d $(ECO1_SRC) -p1 < eco/output_range.patch
+	cd $(ECO1_SRC) && python3 tests/gen_cases.py > /dev/null
+
+# The patched sources on both kits, with the IHP wrappers, and the IHP
+# reference synthesized from them in the copy's own build folder
+eco1-test: eco1-src
+	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
+	signoff run signoff/chiayi_de_eco1.toml --only lock,design,bench -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test_eco1
+	signoff run signoff/chiayi_de_ihp_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/test_eco1_ihp
+
+eco1-ihp: eco1-src
+	$(MAKE) -C $(ECO1_SRC) synth-ihp NUM_THREADS=$(NUM_THREADS)
+	signoff run signoff/chiayi_de_ihp_eco1.toml --only lock,design,bench,gatesim -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/chiayi_de_ihp_eco1
+
+.PHONY: eco1-src eco1-test eco1-ihp
+
 # CHECKS
 # The test command: model tests, then the sign-off command's function checks
 # on both kits. Each partial run gets its own folder, since a run empties it.
@@ -197,6 +222,7 @@ test:
 	tests/four_state/lost_reset.sh
 	signoff run signoff/chiayi_de.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test_sky130
 	signoff run signoff/chiayi_de_ihp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/test_ihp
+	$(MAKE) eco1-test
 
 # The tests and the flow share nothing, so they run side by side
 ci:

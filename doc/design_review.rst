@@ -334,3 +334,147 @@ the top uses them. Each finding is fixed in the flow stage where it arises.
      - Each row names the commit that its trial started from, and its run
        record gives the change it ran with.
      - runs.csv
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (Chiayi-DE ECO 1: programmable output range) was reviewed
+before its RTL was written by a reviewer who had no part in it and was given
+only the requirements, the specification with the new register and the
+plan. The cases worked through were an update in mid-frame, each reset and
+both together during a transfer, LOW above and equal to HIGH, read-back and
+software written for release 1.3, the timing and hold of the new cells on
+the routed database, and the plan's own counts. An update in mid-frame, one
+range per frame at the minimum geometry, the reset values, bypass and the
+crossing bound worked without a fault. The plan was fixed for each finding
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - E-1
+     - high
+     - Range 64 to 940 on the nominal raster. If the 0 that ``pix_out_data``
+       shows while ``pix_out_valid`` is low came through the stage-44
+       register, the clip would raise it to 64 in the 160 blanking clocks of
+       every line and in lines 0 and 1 (100 at LOW = 900, HIGH = 100).
+     - None in the logic. The top level gates the output register with the
+       output valid register after both, and in the layout netlist each
+       ``pix_out_data[i]`` comes from ``u_reconstruct.out_data[i]`` through
+       a nand2 with ``u_control.pix_out_valid`` and an inverter. The clip
+       ahead of the output register does not reach it. The plan states this
+       and adds the bench case.
+     - test=output_range, blanking under a range at 64 to 940 and at LOW
+       above HIGH, on the patched RTL and the ECO netlist (planned);
+       equivalence of the ECO netlist with the patched RTL
+   * - E-2
+     - medium
+     - The rule "nearest leaf with room" admits a CS4 capture leaf, whose gate
+       passes an edge only in the clock after a read, at least 16 clocks
+       before the coefficient store copy loads. The 20 new copy flops then
+       keep LOW = HIGH = 0 after a pixel reset, and every pixel that is not
+       bypassed is 0.
+     - Each new flop goes on a leaf below the clock gate that clocks the
+       registers it joins, taken from the patched netlist and matched by name
+       in the base database, never on an SRAM capture gate. Every register
+       joined is on an ungated tree. A new ``pix_clk`` leaf buffer gets the
+       balancing delay cells and is counted (up to 4 clkbuf_16 and 8 delay
+       cells).
+     - clock report and sign-off clocks on the ECO database; equivalence;
+       test=output_range on the ECO netlist after a pixel reset and after a
+       bypass frame (planned)
+   * - E-3
+     - medium
+     - In the layout netlist of release 1.2 the read data bits 18, 22, 24, 25
+       and 30 share one flop, ``u_control.cfg_rdata[18]``. ORing the range
+       into it reads OUTPUT_RANGE as 0x43FF0000 after a reset and as
+       0x43EC0040 after a write of 0x03AC0040.
+     - The ECO takes changed and new registers from the resynthesized patched
+       netlist by name, creates those that the base lacks (bits 16, 17, 19 to
+       25 and 30 expected, 22, 24 and 25 among them) and reconnects each
+       ``cfg_rdata`` buffer to its driver in the patched netlist. Both
+       netlists are read first. Recount 150 flops and 249 other cells.
+     - equivalence of the ECO netlist with the patched RTL; test=registers,
+       each LOW and HIGH bit written alone and read back, then ID (planned)
+   * - E-4
+     - medium
+     - A top that ties ``cfg_wdata[31:16]`` low, as release 1.3 allowed,
+       stores HIGH = 0. Writing 0x03AC0040 reads back 0x00000040, and after
+       the update every pixel that is not bypassed is 0.
+     - Encoding kept. The interface and the plan state that from release 1.4
+       the top must connect ``cfg_wdata[25:16]`` and ``cfg_rdata[25:16]``.
+       The plan gives the top a read-back check for the integration notes
+       (0x03AC0040 and 0x005303BF written and read back, then 0x03FF0000).
+     - acceptance of the release 1.4 views with gate areas and arcs on
+       ``cfg_wdata[25:16]`` and arcs on read data bits 16, 17, 19, 20, 21
+       and 23; test=registers, top read-back check (planned)
+   * - E-5
+     - medium
+     - Software for release 1.3 writes to 0x18 as an unmapped address. All
+       ones reads back 0x03FF03FF and the next update commits LOW = HIGH =
+       1023, so every pixel that is not bypassed is 1023. All zeros gives 0.
+     - Encoding kept, since the fields and resets are required. The interface
+       and the plan state that 0x18 is mapped from release 1.4 and what such
+       writes do, and the interface reserves every unlisted address. The
+       bench's unmapped list drops 0x18.
+     - test=registers, the release 1.3 register sequence run unchanged on
+       the patched RTL, with the outcome stated in the interface (planned)
+   * - E-6
+     - medium
+     - With ``reg_clk`` edges at t + 10, 50 and 90 ns, a write at t + 10
+       allows the update at t + 90 at the earliest, so "a write and an update
+       in the first ``reg_clk``" cannot be built. An update on the edge that
+       issues the forced transfer had no stated outcome, and both resets
+       together were not tested.
+     - From the RTL, the forced transfer is issued at the third ``reg_clk``
+       edge after the later synchronized release. An update before or on
+       that edge is carried by it, in one transfer with PENDING clear, and a
+       later one is pending. The interface states this (Where requests meet,
+       Resets). The cases use single accesses and take their frames from the
+       update rule, and both resets together are added.
+     - test=register_reset, test=pixel_reset with the update swept over six
+       edges, test=reset_sweep with each reset alone and both together
+       (planned)
+   * - E-7
+     - low
+     - The plan held the new port registers to the group's spread of 1.0 ns.
+       Six read data flops on a new leaf at +0.7 ns from the mean pass that
+       rule but fail the 0.5 ns that sign-off holds each port register to, by
+       0.2 ns.
+     - Every new ``reg_clk`` flop is a port register and goes on an existing
+       register port leaf, held within 0.5 ns of the mean arrival. No
+       ``reg_clk`` leaf buffer is added, and a slow leaf has its driver
+       resized by the ECO stage.
+     - clock report and sign-off clocks on the ECO database (planned)
+   * - E-8
+     - low
+     - The plan had no step to place and route the change. The 10
+       ``cfg_wdata[25:16]`` nets, the 10 nets cut at stage 44, the new clock,
+       reset and scan enable loads and the spliced scan links stay unrouted,
+       so extraction sees open nets and LVS fails.
+     - The layout sequence places the new cells in free rows near their loads
+       with every existing cell fixed, routes only new and touched nets by
+       incremental global and detailed routing, extracts, runs the ECO
+       stage's hold and electrical repair, checks DRC and antennas, then adds
+       fill and writes the views. The chain list is written again.
+     - the ECO's sign-off, with its frozen check against the base database,
+       DRC, LVS and antennas, and the scan flush of every chain (planned)
+   * - E-9
+     - low
+     - "The frozen RTL commit is renewed with the patch" contradicts the rule
+       that the frozen RTL stays. With ``rtl/`` patched, make rebuilds the
+       base from the patched RTL, and the ECO script finds the clip and the
+       53-bit copies already there.
+     - The sentence is removed. Commit 2c1e283 stays the RTL freeze of the
+       base. The ECO's RTL, model and test changes are a patch in ``eco/``
+       that make applies to a copy, and the specification (RTL freeze) says
+       so.
+     - ``make signoff`` from a clean checkout, with the base built from
+       ``rtl/``, the patch applied to a copy and equivalence of the base
+       netlist with the frozen RTL (planned)

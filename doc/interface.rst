@@ -81,8 +81,9 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers. A read of any other address
-returns 0, and a write to it is acknowledged and ignored. Bits not listed read
-0.
+returns 0, and a write to it is acknowledged and ignored. Those addresses are
+reserved, and software must not write them, because a later release can map
+them. Bits not listed read 0.
 
 ======= ================ ====== ==============================================
 Address Name             Access Contents
@@ -93,6 +94,7 @@ Address Name             Access Contents
 0x0C    FINE_GAIN        RW     bits 7:0 GAIN
 0x10    MEDIUM_GAIN      RW     bits 7:0 GAIN
 0x14    STATUS           RO     bit 0 BUSY, bit 1 PENDING
+0x18    OUTPUT_RANGE     RW     bits 9:0 LOW, bits 25:16 HIGH
 ======= ================ ====== ==============================================
 
 ============== ========= ==================================================
@@ -105,15 +107,41 @@ FINE_GAIN      64        fine-detail gain, unsigned, 64 is unity
 MEDIUM_GAIN    64        medium-detail gain, unsigned, 64 is unity
 BUSY           0         a transfer to the pixel domain is in flight
 PENDING        0         an update is waiting for the transfer in flight
+LOW            0         lower limit of the output pixel, unsigned
+HIGH           1023      upper limit of the output pixel, unsigned
 ============== ========= ==================================================
+
+OUTPUT_RANGE exists from release 1.4 (ECO 1) on. Release 1.3 and earlier
+have no such register. There 0x18 is an unmapped address, so a read returns 0
+and a write is acknowledged and ignored. Like the other RW parameter
+registers, OUTPUT_RANGE reads back staging, and a write to it takes effect
+only through an update.
+
+Software written for release 1.3 that writes to 0x18 as an unmapped address
+changes the range on release 1.4. A write of all ones stores LOW = HIGH = 1023
+(read back 0x03FF03FF), and a write of all zeros stores LOW = HIGH = 0. The
+next update commits it, and every output pixel of a frame that is not
+bypassed is then 1023 or 0.
+
+From release 1.4 the top must connect ``cfg_wdata[25:16]`` and
+``cfg_rdata[25:16]`` to bits 25:16 of its bus. Release 1.3 does not read
+``cfg_wdata[31:16]`` and drives ``cfg_rdata`` bits 16, 17, 19, 20, 21 and 23
+at 0, so a top made for it may have tied the write data bits low or left the
+read data bits open. With ``cfg_wdata[25:16]`` tied low, every write of
+OUTPUT_RANGE stores HIGH = 0.
+
+The output pixel is limited first to LOW and then to HIGH (specification,
+Reconstruction). When LOW is above HIGH, every output pixel of a frame that
+is not bypassed is HIGH. At the reset values the output is exactly that of
+release 1.3. BYPASS passes the input unchanged whatever the range.
 
 Parameter sets
 ~~~~~~~~~~~~~~
 
 There are four copies of the parameter set.
 
-* Staging: what the register port writes and reads back (BYPASS, EPS and the
-  gains). A write to staging does nothing more.
+* Staging: what the register port writes and reads back (BYPASS, EPS, the
+  gains and the output range). A write to staging does nothing more.
 * Committed: loaded from staging by a write of CONTROL with UPDATE = 1. The
   BYPASS bit of that same write is taken into staging first, so the write
   commits the value it carries. Only such a write and a register reset change
@@ -157,6 +185,17 @@ Register reset during a transfer   The transfer is dropped at both ends. The
                                    frame in progress keeps its set. The forced
                                    transfer carries the reset values.
 Both resets together               As for a pixel reset, with the reset values.
+Update before the forced transfer  An update performed during a reset, or
+                                   after it but before the edge that issues
+                                   the forced transfer, renews the committed
+                                   set, and the forced transfer carries it.
+                                   No other transfer follows.
+Update on the forced transfer edge One transfer is issued, carrying the set
+                                   that the update commits. PENDING stays
+                                   clear, and no second transfer follows.
+OUTPUT_RANGE with LOW above HIGH   Every output pixel of a frame that is not
+                                   bypassed is HIGH. A bypassed frame passes
+                                   its input.
 Read and write of one SRAM address Never issued by the block.
 in one clock
 sof inside a frame                 Given in the specification under *Outside
@@ -167,12 +206,13 @@ Timing of an update
 ~~~~~~~~~~~~~~~~~~~
 
 Let E be the rising edge of ``reg_clk`` at which the update write is performed
-(with BUSY clear), or at which the acknowledge that releases a pending update
-is seen. A sof presented in a pixel clock that begins 3 pixel clock periods or
-more after E takes the new set. A sof presented in a clock that begins less
-than 2 periods after E takes the old one. Between the two, either set may be
-taken, and always the whole of one. The acknowledge is seen on ``reg_clk``
-2 to 3 register clocks after the sof that takes the set, and BUSY falls then.
+(with BUSY clear), at which the acknowledge that releases a pending update is
+seen, or at which the forced transfer is issued after a reset (Resets). A sof
+presented in a pixel clock that begins 3 pixel clock periods or more after E
+takes the new set. A sof presented in a clock that begins less than 2 periods
+after E takes the old one. Between the two, either set may be taken, and
+always the whole of one. The acknowledge is seen on ``reg_clk`` 2 to 3
+register clocks after the sof that takes the set, and BUSY falls then.
 
 Resets
 ~~~~~~
@@ -183,6 +223,17 @@ Each reset must be held low for at least 160 ns with both clocks running.
 reset the first frame taken is the first whose sof is presented once the
 forced transfer has arrived, at most 32 pixel clocks after the later of the two
 releases. The specification states what a reset of one domain alone does.
+
+Each synchronizer releases at the second rising edge of its own clock after its
+reset input rises. The forced transfer is issued at the third rising edge of
+``reg_clk`` after the later of the two synchronized releases. After a register
+reset alone, that is two edges after the one at which a request held through
+the reset is performed. A reset input or a release that changes close to a
+rising edge of the clock that samples it can be seen one edge later. With E at
+the issue edge, the update rule above gives the frame that takes the forced
+set. After a pixel reset there is no old set to run on, so a sof in a clock
+that begins less than 2 pixel periods after E is ignored, and one between 2 and
+3 periods after it may be taken or ignored.
 
 Scan
 ----

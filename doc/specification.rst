@@ -236,13 +236,20 @@ when P and dm are both non-zero and of opposite sign. Only then is it removed:
 
     TG[j] = round(512 / (1 + (j + 0.5) / 128)),  j = 0 to 127   (510 down to 257)
 
-    out = clamp(p + ((uf + um - r + 32) >> 6), 0, 1023)
+    out = min(max(p + ((uf + um - r + 32) >> 6), LOW), HIGH)
+
+LOW and HIGH are the output range, two 10-bit parameters with reset values 0
+and 1023. The low limit is applied first, so when LOW is above HIGH every
+output pixel is HIGH, and when they are equal every output pixel is LOW. At
+the reset values the rule is the clip to 0 and 1023 of release 1.3, so the
+output is unchanged.
 
 On a flat patch g is zero, so G is zero and nothing is removed. With both
-gains at unity the boost is zero, so out equals p. With both gains at zero the
-output is the guided base, apart from the removal step.
+gains at unity the boost is zero, so out equals p limited to the output range.
+With both gains at zero the output is the guided base, apart from the removal
+step.
 
-With bypass set, out = p, at the same latency.
+With bypass set, out = p, at the same latency. The output range does not apply.
 
 Bounds that the RTL relies on: abs(uf) and abs(um) < 2^18, abs(P) < 2^28,
 T < 2^19 (since abs(P)/G is at most the length of (uf, um)), abs(r) < 2^20.
@@ -250,16 +257,22 @@ T < 2^19 (since abs(P)/G is at most the length of (uf, um)), abs(r) < 2^20.
 Frames and parameters
 ---------------------
 
-The parameter set is the bypass bit, the regularization e, the fine gain and
-the medium gain. Each frame runs on one set from its first pixel through its
-last output pixel. The set of a frame is chosen at its sof and travels with the
-frame's lines through the pipeline: each unit switches to it when that frame's
-first line reaches the unit. The tail of the previous frame never meets the new
+The parameter set is the bypass bit, the regularization e, the fine gain, the
+medium gain and the output range (LOW and HIGH). Each frame runs on one set
+from its first pixel through its last output pixel. The set of a frame is
+chosen at its sof and travels with the frame's lines through the pipeline:
+each unit switches to it when that frame's first line reaches the unit. The tail of the previous frame never meets the new
 set in any supported geometry. A sof inside a frame is the exception (Outside
 the supported geometry).
 
 Software changes the set through the register port (interface document). An
 update lands at a frame boundary, all of the set together.
+
+The output range is register OUTPUT_RANGE at byte address 0x18, with LOW in
+bits 9:0 and HIGH in bits 25:16, reset to 0 and 1023. It reads back staging
+like the other parameter registers and takes effect with the gains, through
+an update. The register exists from release 1.4 (ECO 1) on. Release 1.3 and
+earlier have no such register, and a read of 0x18 there returns 0.
 
 Clocks and resets
 -----------------
@@ -833,8 +846,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 2c1e283, the last change to ``rtl/``. A later RTL
-change needs a reason from a report, a review or a failing test. The outline
-is frozen with it:
+change needs a reason from a report, a review or a failing test. A functional
+ECO leaves ``rtl/`` at this commit. Its RTL change is a patch kept with the
+ECO and applied to a copy of the sources (Chiayi-DE ECO 1: programmable output
+range). The outline is frozen with the RTL:
 
 =============================== =====================================
 Item                            Value
@@ -896,8 +911,10 @@ File                                      Contents
   its net inside the block: ANTENNAGATEAREA on inputs, the sum of the gate
   areas that the port drives, and ANTENNADIFFAREA on outputs, the diffusion
   area of the driving cell pin. They are read from the LEF views that the
-  layout was made with. The 16 unread inputs (``cfg_wdata[31:16]``) carry
-  none.
+  layout was made with. The unread inputs carry none. These are
+  ``cfg_wdata[31:16]`` up to release 1.3 and ``cfg_wdata[31:26]`` from
+  release 1.4, where ``cfg_wdata[25:16]`` feed OUTPUT_RANGE and the top must
+  connect them.
 * The LEF abstract and the three timing models are committed in ``views/``
   with the release, and the sign-off holds them equal to the ones rebuilt by
   ``make views``.
