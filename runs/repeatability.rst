@@ -102,3 +102,25 @@ At the first stage that differs it reads both databases and gives the DEF
 digest, cell count, wire length and the first instance whose master, place
 or orientation differs, and it stops there, since every later stage starts
 from that one.
+
+Release runs
+------------
+
+The views of rel13a were committed with the GDS fix as commit 07835ff, and
+two clean ``make signoff NUM_THREADS=8`` runs of that commit ran side by
+side (rel13c and rel13d, 1 h 38 min). ``make compare-builds`` found every
+stage database and the GDS equal between them, and every database equal to
+rel13a's (the GDS differs from rel13a's only by the timestamps that 07835ff
+removed):
+
+::
+
+    EQUAL   synth.v b7b3f93f2303
+    EQUAL   final.odb 04b805194dec
+    EQUAL   final.gds 89fa1597fdcb
+    COMPARE EQUAL: build/chiayi_de and rel13d_build/chiayi_de
+
+Both gave ``SIGNOFF PASS chiayi_de: 29 passed`` with rebuilt passing, and
+``make signoff: every step passed``. Both ran with ``SIGNOFF_ARGS=--record``,
+so the record check wrote ``runs/signoff.csv`` rather than comparing it, and
+the file it wrote equals the committed one.

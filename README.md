@@ -13,54 +13,59 @@ same sources.
 
 ![Routed layout](runs/layout_routed.png)
 
-*Final layout of run closure7: seven SRAMs (dark red), standard cells
+*Final layout of release 1.3 (run rel13c): seven SRAMs (dark red), standard cells
 coloured by unit (statistics green, regression orange, reconstruction white,
 coefficient store violet, control yellow in the register-port gap), pins in
 yellow.*
 
-The sky130 block is **signed off**. One `make signoff` from a clean
-checkout (run closure7, flow of commit 45bb2c6, 1 h 30 min on eight threads)
-took it to GDS and the hand-off views, and the sign-off command gave
-SIGNOFF PASS on `chiayi_de` with 29 checks passed and none failed. Every one
-of our own checks passed too (runs/closure7.rst). The IHP reference is
-synthesized only, so its check of the bench on a layout netlist stays on the
-pending list.
+The sky130 block is **signed off**, as release 1.3. One clean `make signoff
+NUM_THREADS=8` of the release commit 07835ff, in a fresh clone with nothing
+added (run rel13c, 1 h 30 min), took it to GDS and the hand-off views, and
+the sign-off command gave SIGNOFF PASS on `chiayi_de` with 29 checks passed,
+the rebuilt views among them (its record check was not applicable, since
+the run renewed `runs/signoff.csv`, to the same content). Every one of our own
+checks passed too. Run rel13d, started beside it from the same commit, gave
+the same database at every stage and the same GDS, and both equal the
+databases of runs rel13a and rel13b, from which the views were taken
+(runs/repeatability.rst). The IHP reference is synthesized only, so its check
+of the bench on a layout netlist stays on the pending list.
 
 ## Targets and results
 
-The RTL is frozen at commit 2c1e283. Layout figures come from run closure7
-(flow of commit 45bb2c6, runs/closure7.rst), whose sign-off figures are in
+The RTL is frozen at commit 2c1e283. Layout figures come from run rel13c
+(a clean `make signoff` of commit 07835ff), whose sign-off figures are in
 `runs/signoff.csv`. Figures that include an SRAM arc are estimates, since
 the sky130 macro has a typical Liberty view only.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, extracted | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.511 ns in func (pixel input port), +5.59 ns in shift | closure7 (slack) |
-| Hold at ff_n40C_1v95, extracted | 50 ps uncertainty | +0.030 ns, both modes | closure7 (slack) |
-| Hold at tt_025C_1v80 | 50 ps uncertainty | +0.046 ns, both modes (estimate, SRAM address path) | closure7 (slack) |
-| Slew, capacitance | SDC 0.75 ns, Liberty limits | 0 pins over at every corner; worst SRAM input 0.594 ns at ss | closure7 (electrical) |
-| Clock pin slew at tt | 150 ps | 117.8 ps, none of 5,411 pins over | closure7 (clocks) |
-| Port registers against the clock's mean arrival | 0.5 ns (with macros) | 0.171 ns at ss | closure7 (clocks) |
-| pix_clk spread at our registers | 0.8 ns at ss, 0.35 ns at ff | 0.420 ns, 0.159 ns | closure7 (clock report) |
-| SRAM capture clock ahead of the macro's read clock | 0.2 ns at every corner | passes at ss and ff (and at tt in the tree stage) | closure7 (capture order) |
-| Throughput | 1 pixel per clock | 1.000 | closure7 (bench, workload) |
-| Latency | (R+1) line times + D, D at most 48 | 2 x 1440 + 46 = 2926 clocks, spread 0 | closure7 (bench, workload) |
+| Setup at ss_100C_1v60, extracted | 12.626 ns, 0.38 ns uncertainty, 5% derate | +0.256 ns in func, +6.05 ns in shift | rel13c (slack) |
+| Hold at ff_n40C_1v95, extracted | 50 ps uncertainty | +0.029 ns, both modes | rel13c (slack) |
+| Hold at tt_025C_1v80 | 50 ps uncertainty | +0.045 ns, both modes (estimate, SRAM address path) | rel13c (slack) |
+| Slew, capacitance | SDC 0.75 ns, Liberty limits | 0 pins over at every corner; worst SRAM input 0.424 ns at ss | rel13c (electrical) |
+| Clock pin slew at tt | 150 ps | 114.3 ps, none of 5,411 pins over | rel13c (clocks) |
+| Port registers against the clock's mean arrival | 0.5 ns (with macros) | 0.261 ns at ss | rel13c (clocks) |
+| pix_clk spread at our registers | 0.8 ns at ss, 0.35 ns at ff | 0.587 ns, 0.172 ns | rel13c (clock report) |
+| SRAM capture clock ahead of the macro's read clock | 0.2 ns at every corner | passes at ss and ff | rel13c (capture order) |
+| Throughput | 1 pixel per clock | 1.000 | rel13c (bench, workload) |
+| Latency | (R+1) line times + D, D at most 48 | 2 x 1440 + 46 = 2926 clocks, spread 0 | rel13c (bench, workload) |
 | Window radius | 1 or 2, the one nearest 37,000 cells | 1 (40,336 cells against 46,043 at radius 2) | synth_radius |
-| Cells | 37,000 planned, 74,000 ceiling | 62,782 after synthesis for delay, 71,259 placed | closure7 (size, placement) |
-| Utilization (cells and macros over the core, before taps) | 46% | 46.08% | closure7 (check_floorplan) |
-| Outline | rectangle, W = 2H, frozen at RTL freeze | 3253.12 x 1626.56 um (5,291,395 um2) | closure7 (goals) |
-| Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | closure7 (check_floorplan, accept) |
-| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4, no router violation, DRC and LVS clean | closure7 (routing, drc, lvs) |
-| IR drop | 3% per rail at 5 mW a macro | 0.047% (0.84 mV), fed at the block's met5 pins | closure7 (ir) |
-| Power | none stated | 133.0 mW at tt on the workload (estimate, SRAM power from its typical view) | closure7 (power) |
-| Bench on RTL, both kits | every run passes | 11 of 11 | closure7 (bench) |
-| Bench on netlists | every run, three random starts and all ones | passes on the sky130 synthesized and layout netlists and the IHP synthesized netlist | closure7 (gatesim) |
-| Equivalence | RTL, synthesized and layout netlists | passes in func (scan held off) | closure7 (equiv, rtl) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | closure7 (mutants) |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | closure7 (coverage) |
-| Scan | 8 chains, flushed | 7 x 755 on pix_clk, 126 on reg_clk, every chain passes | closure7 (scan flush) |
-| Four-state after reset | no unknown control output | 0 of 412 checks, RTL and layout netlist | closure7 (four-state) |
-| Hand-off views as the top reads them | edges, outline, pin order, antenna areas, budgets | ACCEPT PASS at ss, tt and ff | closure7 (accept) |
+| Cells | 37,000 planned, 74,000 ceiling | 63,181 after synthesis for delay, 71,141 placed | rel13c (size, placement) |
+| Utilization (cells and macros over the core, before taps) | 46% | 46.05% | rel13c (check_floorplan) |
+| Outline | rectangle, W = 2H, frozen at RTL freeze | 3253.12 x 1626.56 um (5,291,395 um2) | rel13c (goals) |
+| Pin edges | pixel in and clock west, out east, register north, scan south | all 125 ports on their edges | rel13c (check_floorplan, accept) |
+| Layers | signals met1 to met4, supply met4 and met5 | met1 to met4, no router violation, DRC and LVS clean | rel13c (routing, drc, lvs) |
+| IR drop | 3% per rail at 5 mW a macro | 0.047% (0.84 mV), fed at the block's met5 pins | rel13c (ir) |
+| Power | none stated | 133.0 mW at tt on the workload (estimate, SRAM power from its typical view) | rel13c (power) |
+| Bench on RTL, both kits | every run passes | 11 of 11 | rel13c (bench) |
+| Bench on netlists | every run, three random starts and all ones | passes on the sky130 synthesized and layout netlists and the IHP synthesized netlist | rel13c (gatesim) |
+| Equivalence | RTL, synthesized and layout netlists | passes in func (scan held off) | rel13c (equiv, rtl) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | rel13c (mutants) |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.2% branches | rel13c (coverage) |
+| Scan | 8 chains, flushed | 7 x 755 on pix_clk, 126 on reg_clk, every chain passes | rel13c (scan flush) |
+| Four-state after reset | no unknown control output | 0 of 412 checks, RTL and layout netlist | rel13c (four-state) |
+| Hand-off views as the top reads them | edges, outline, pin order, antenna areas, budgets; models no more optimistic than the layout | ACCEPT PASS at ss, tt and ff; every model within 0.05 ps of the layout's flat slack at every port | rel13c (accept) |
+| Repeatable build | one layout for one commit | four clean runs, two commits with the same flow: every stage database equal | rel13a to rel13d |
 | CI | 20 minutes | 889 s on the landing of commit 45bb2c6 | CI |
 
 ## Closed and open
@@ -79,10 +84,21 @@ Closed:
   GDS and the hand-off views, including the ECO stage, run end to end by one
   `make signoff` from a clean checkout.
 * Sign-off of the sky130 block: SIGNOFF PASS and every one of our checks in
-  run closure7.
+  run rel13c, a clean `make signoff` of the release commit.
+* A build that repeats. Synthesis had added wires in the order of their
+  memory addresses, so two clean builds of one commit gave two layouts; with
+  a sort after splitnets, four clean runs of two commits with the same flow
+  gave equal databases at every stage (runs repeatability, rel13a to
+  rel13d). `make compare-builds` compares two builds stage by stage.
+* Timing models that bound the layout. `write_timing_model` left out the
+  derates and the earliest clock-to-output, so the models were up to 0.47 ns
+  optimistic on pixel input setup and 2.1 ns on pixel output hold at ss.
+  Each model is now moved to the layout's flat timing in a one-instance top,
+  and `make accept` fails on a model more than 2 ps optimistic at any port
+  (runs model_bound).
 * The clock class. The port skew went from 0.581 ns (run route_final) to
-  0.171 ns, the clock pin slew at tt from 303 ps to 117.8 ps, and the
-  ``pix_clk`` spread at ss from 1.31 ns to 0.420 ns. The steps were leaf
+  0.261 ns in release 1.3, the clock pin slew at tt from 303 ps to 114.3 ps,
+  and the ``pix_clk`` spread at ss from 1.31 ns to 0.587 ns. The steps were leaf
   buffers for registers on branch nets, split slow upper nets, repeaters on
   long clock wires, a balance target at the 99th percentile of the register
   arrivals, and the ECO stage's resizing of slow clock leaves (runs
@@ -101,32 +117,47 @@ Open:
   layout netlist has nothing to run on. It stays in `signoff/pending`; the
   bench passes on the IHP synthesized netlist from three random starts and
   all ones.
-* Hold at ff is +0.030 ns and at tt +0.046 ns, the thinnest margins of run
-  closure7. The tt figure rests on the SRAM's typical view.
-* Global placement does not repeat exactly between clean runs at eight
-  threads, so another clean run gives slightly different figures (below).
+* Hold at ff is +0.029 ns and at tt +0.045 ns, the thinnest margins of
+  release 1.3. The tt figure rests on the SRAM's typical view. Setup at ss
+  is +0.256 ns, less than the +0.511 ns of release 1.2, since the repeatable
+  synthesis gives another netlist (63,181 cells against 62,782).
+* ECO 1, the programmable output range (Chiayi-DE ECO 1: programmable output
+  range). Its plan was reviewed (design review, E-1 to E-9), and its RTL,
+  model and bench change stands in `eco/output_range.patch`; the patched
+  bench passes on both kits (`make eco1-test`). The ECO on the routed
+  database of release 1.3, its sign-off (`signoff/chiayi_de_eco1.toml`),
+  the IHP gate simulation of the patched netlist and release 1.4 are not
+  done.
+* The `--release` run of release 1.3, which compares the recorded figures,
+  has not finished (above).
 * A sof inside a frame leaves the last old row and rows 0 to 2 of the new
   frame unspecified when fewer than 16 clocks separate them (specification,
   Outside the supported geometry). The RTL is frozen and the case is outside
   the supported geometry.
 * The draw of seed 2 catches 25 of 30 mutants, one under the bar; the sign-off
   uses the default draw (verification, Mutants).
-* The timing models are more optimistic than flat timing of the block on
-  pixel input setup (integration notes).
+* The models are exact at the stated driver, load and clock pin
+  transition. Their input checks are scalars, so a weaker driver than buf_2
+  makes the layout slower than the models say (integration notes).
 * The sky130 SRAM has a typical Liberty view only. Every figure that includes
   a macro arc is an estimate.
 * The design is flat, so there is no flat-timing step across levels.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the layout of run closure7 (flow of commit 45bb2c6, RTL of
-commit 2c1e283), whose views were committed in commit 452d759. It replaces
-release 1.1 (commit aeb1808, run closure2, not signed off). `signoff run
-signoff/chiayi_de.toml --release` on that run's database gave SIGNOFF PASS
-with 30 checks passed, among them the rebuilt views and the recorded
-figures of `runs/signoff.csv` (runs/closure7.rst). The views in `views/`
-are generated by `make views` and held equal to the rebuilt ones by the
-sign-off's rebuilt check:
+Release 1.3 is commit 07835ff: the RTL of commit 2c1e283, the repeatable
+flow, and the views of run rel13a, whose database every later run of the
+same flow equalled. A clean `make signoff NUM_THREADS=8` of 07835ff gives
+SIGNOFF PASS on `chiayi_de` (29 checks passed, the rebuilt views among
+them) and passes every one of our checks (run rel13c). That run was started
+with `SIGNOFF_ARGS=--record`, so its record check wrote `runs/signoff.csv`
+instead of comparing it; the file it wrote equals the committed one byte
+for byte. `signoff run signoff/chiayi_de.toml --release` on that run's
+database, which compares the record, was started and had not finished when
+these figures were written, so it stays open. It replaces
+release 1.2 (commit c778517, run closure7), whose views could not be rebuilt
+from its commit. The views in `views/` are generated by `make views` and
+held equal to the rebuilt ones by the sign-off's rebuilt check:
 
 | File | Contents |
 |---|---|
@@ -143,8 +174,8 @@ kits.
 ## Using the repository
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS
-is signed off), Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog,
-Python 3 with pytest, and the sky130A and IHP SG13G2 kits under `$PDK_ROOT`.
+is signed off), Yosys with read_slang, OpenROAD with its OpenSTA (`sta`), Verilator 5, Icarus Verilog,
+Python 3 with pytest, GNU patch, and the sky130A and IHP SG13G2 kits under `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -158,8 +189,8 @@ early sign-off on the placed database, and our floorplan check with its
 failing examples. `make test` runs only the tests.
 
 The whole sign-off, from a clean checkout, takes about an hour and a half on
-eight threads (61 minutes to the views and 29 for the sign-off steps in run
-closure7, 3 h 2 min in run closure2 before detailed routing got faster):
+eight threads (1 h 29 min in runs rel13a and rel13b, which ran side by side,
+and 3 h 2 min in run closure2 before detailed routing got faster):
 
     make signoff NUM_THREADS=8
 
@@ -189,13 +220,22 @@ into `views/`. Our own checks, each with a failing example:
 | hand-off views | `make accept [VIEWS=...]` | `make accept-bad` |
 | sof inside a frame | bench `+test=period` | `tests/sof_inside/broken_cut.sh OUT_DIR` |
 
-Also `make early`, `make synth-ihp`, `make picture` and `make picture-routed`.
-`NUM_THREADS` sets the thread count (8 by default). Global routing repeated
-exactly from one database at four and at eight threads, but global placement
-did not repeat between clean runs at eight threads (66,758, 66,638 and
-66,791 cells after it in runs closure3, closure4 and closure5, 66,751 in
-run closure7), so each run
-record gives its own figures.
+The checks of `make accept` include the timing models against the layout's
+flat timing (`flow/top_timing.tcl`, `scripts/model_check.py`), which
+`make accept-bad` sees fail on an optimistic model.
+
+Also `make early`, `make synth-ihp`, `make picture`, `make picture-routed`
+and `make compare-builds OTHER=FOLDER`, which compares the stage databases
+of two builds. `NUM_THREADS` sets the thread count (8 by default, at which
+the release figures are made). Two clean builds of one commit give the same
+database at every stage; global placement gave the same database at one and
+at eight threads (runs/repeatability.rst).
+
+ECO 1: `make eco1-src` applies `eco/output_range.patch` to a copy of the
+sources in `build/eco1/src`, `make eco1-test` runs the patched model tests
+and bench on both kits (part of `make test`), and `make eco1-ihp`
+synthesizes the IHP reference from the patched copy and runs its gate
+simulation.
 
 ## Layout of the repository
 
