@@ -230,11 +230,11 @@ The mean arrivals that the sign-off measured are:
 ========== ========= ========= =========
 Clock      ss        tt        ff
 ========== ========= ========= =========
-pix_clk    4.909     2.755     1.841
-reg_clk    1.285     0.730     0.499
+pix_clk    4.804     2.702     1.806
+reg_clk    1.303     0.738     0.503
 ========== ========= ========= =========
 
-These come from the sign-off of run closure7, in ns.
+These come from the sign-off of run rel13c (release 1.3), in ns.
 
 In the terms of the timing model, whose arcs start at the block's clock pin,
 with T the period and M the mean arrival:
@@ -260,7 +260,8 @@ register output     clock to output, latest      2.909       1.039
 register output     clock to output, earliest    2.376       0.867
 =================== ============================ =========== ===========
 
-These were read from the hand-off models of run closure7. The worst pins at
+These were read from the hand-off models of run closure7 (release 1.2),
+before the models were bounded, and have not been renewed for release 1.3. The worst pins at
 ss are ``pix_in_valid``, ``pix_in_sof``, ``pix_out_data[7]``,
 ``pix_out_eof``, ``cfg_addr[6]``, ``cfg_wdata[9]``, ``cfg_rdata[30]`` and
 ``cfg_rdata[0]``, in the order of the rows. At ff they are the same except
@@ -309,12 +310,12 @@ every group of a clock meets its budgets:
 ========= ================= ================= =================
 Clock     ss                tt                ff
 ========= ================= ================= =================
-pix_clk   3.382 to 6.101    2.024 to 3.626    1.373 to 2.387
-reg_clk   0.640 to 2.326    0.451 to 1.252    0.346 to 0.818
+pix_clk   3.484 to 5.273    2.098 to 3.065    1.426 to 2.026
+reg_clk   0.645 to 2.100    0.448 to 1.128    0.343 to 0.734
 ========= ================= ================= =================
 
 These are from the acceptance run inside the ``make signoff`` of run
-closure7, on its hand-off views, in ns. It passed on the layout items as
+rel13c (release 1.3), on its bounded models, in ns. It passed on the layout items as
 well: the frozen outline, every pin on its edge and layer, the pin order, and
 the antenna areas on every pin that has a cell on its net.
 
