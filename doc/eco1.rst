@@ -587,7 +587,18 @@ Status
   150 new flops, every register name of the frozen netlist kept. The
   changed registers are ``cfg_rdata[0]`` to ``[9]``, ``cfg_rdata[18]`` and
   ``out_data[0]`` to ``[9]`` of the reconstruction.
-* Not done: the ECO script on the routed database and its layout steps,
+* The logic step of the ECO is scripted (``flow/eco1_logic.tcl`` with
+  ``eco/patch_netlist.py``). On the routed database of release 1.3 it copies
+  the cones of the 150 new and 21 changed registers from the patched
+  netlist (920 cells added, 242 removed, no base cell moved), and
+  ``eco/check_equiv.py`` proved the result equivalent to the patched
+  netlist in functional mode (ABC cec over every register's next state,
+  the outputs and the macro and clock-gate inputs, registers paired by
+  name). It was run by hand on a copy of the database, not yet from make.
+  It copies whole cones (610 cells, against about 250 estimated) and does
+  not yet stitch the new flops into the chains, check the leaf loads, or
+  route.
+* Not done: the routing, repair and checks of the ECO database,
   the ECO's sign-off (equivalence, gate simulation, coverage, mutants,
   timing and layout checks, the frozen targets), the IHP gate simulation of
   the patched netlist, the views of release 1.4 and the integration notes

@@ -1,0 +1,397 @@
+# LOOK-UPS
+
+proc eco_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { error "ECO: no net $name" }
+  return $net
+}
+
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "ECO: no instance $name" }
+  return $inst
+}
+
+proc eco_cell {name master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "ECO: no master $master_name" }
+  if {[$block findInst $name] ne "NULL"} { error "ECO: instance $name exists already" }
+  return [odb::dbInst_create $block $master $name]
+}
+
+proc eco_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "ECO: [$inst getName] has no pin $pin" }
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $net
+}
+
+# CELL KINDS
+
+proc eco_is_tree_cell {inst} {
+  return [regexp {__((clk)?buf|(clk)?inv|clkinvlp|bufinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc eco_is_inverter {inst} {
+  return [regexp {__(clk)?inv|__clkinvlp|__bufinv} [[$inst getMaster] getName]]
+}
+
+proc eco_is_flop {inst} {
+  return [regexp {__s?e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc eco_is_diode {inst} {
+  return [string match {*__diode_*} [[$inst getMaster] getName]]
+}
+
+proc eco_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Input pins on a net, antenna diodes not counted
+proc eco_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![eco_is_diode [$iterm getInst]]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# LOCATIONS
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_driver_point {net} {
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} { return [eco_center [$driver getInst]] }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Each new cell goes to the mean of the centroids of its nets' other pins.
+# New cells without a placed neighbour take part from the pass after one of
+# their neighbours has a point. A cell on a port net is held at the pin.
+proc eco_place_centroids {names {passes 30}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set points {}
+  foreach name $names { dict set points [eco_inst $name] "" }
+  set pinned {}
+  dict for {inst point} $points {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        dict set points $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend pinned $inst
+      }
+    }
+  }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set next {}
+    dict for {inst point} $points {
+      if {$inst in $pinned} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        set net_x 0.0
+        set net_y 0.0
+        set net_count 0
+        foreach other [$net getITerms] {
+          set owner [$other getInst]
+          if {$owner eq $inst} continue
+          if {[dict exists $points $owner]} {
+            set xy [dict get $points $owner]
+            if {$xy eq ""} continue
+          } else {
+            set xy [eco_center $owner]
+          }
+          set net_x [expr {$net_x + [lindex $xy 0]}]
+          set net_y [expr {$net_y + [lindex $xy 1]}]
+          incr net_count
+        }
+        if {!$net_count} continue
+        set sum_x [expr {$sum_x + $net_x / $net_count}]
+        set sum_y [expr {$sum_y + $net_y / $net_count}]
+        incr count
+      }
+      if {$count} { dict set next $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+    dict for {inst point} $next { dict set points $inst $point }
+  }
+
+  set core [$block getCoreArea]
+  set unplaced 0
+  dict for {inst point} $points {
+    if {$point eq ""} {
+      incr unplaced
+      set point [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+    }
+    lassign [outside_macros {*}$point [expr {int(2.0 * $dbu)}]] x y
+    set master [$inst getMaster]
+    set x [expr {min(max(int($x - [$master getWidth] / 2), [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(int($y - [$master getHeight] / 2), [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 130 "ECO: [dict size $points] new cells placed at their centroids, [llength $pinned] at port pins, $unplaced without a neighbour."
+}
+
+# TREE LEAVES
+
+# Nets of a buffer tree below a root, each with its parity to the root. Clock
+# gates, registers and macros end the walk.
+proc eco_tree_nets {root} {
+  set found [list $root 0]
+  set queue [list $root 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net parity]
+    foreach iterm [eco_loads $net] {
+      set inst [$iterm getInst]
+      if {![eco_is_tree_cell $inst]} continue
+      set output [eco_output $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set below [$output getNet]
+      if {[dict exists $found $below]} continue
+      set flipped [expr {$parity ^ [eco_is_inverter $inst]}]
+      dict set found $below $flipped
+      lappend queue $below $flipped
+    }
+  }
+  return $found
+}
+
+proc eco_tree_root {net} {
+  set parity 0
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![eco_is_tree_cell $inst]} break
+    set parity [expr {$parity ^ [eco_is_inverter $inst]}]
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $net $parity]
+}
+
+# Clock leaves below a port or a clock gate: nets whose every load that is
+# not a tree cell is a flop's clock pin, with their count of flops
+proc eco_clock_leaves {kind root} {
+  global eco_clock_leaf_cache
+  set key "$kind $root"
+  if {[info exists eco_clock_leaf_cache($key)]} { return $eco_clock_leaf_cache($key) }
+  set block [ord::get_db_block]
+  if {$kind eq "port"} {
+    set net [[$block findBTerm $root] getNet]
+  } else {
+    set net [[eco_output [eco_inst $root]] getNet]
+  }
+  set leaves {}
+  dict for {leaf parity} [eco_tree_nets $net] {
+    set flops 0
+    set other 0
+    set tree 0
+    foreach iterm [eco_loads $leaf] {
+      set inst [$iterm getInst]
+      if {[eco_is_flop $inst] && [[$iterm getMTerm] getName] in {CLK CLK_N}} {
+        incr flops
+      } elseif {[eco_is_tree_cell $inst]} {
+        incr tree
+      } else {
+        incr other
+      }
+    }
+    if {$flops && !$other} { lappend leaves [list $leaf $parity $flops $tree] }
+  }
+  set eco_clock_leaf_cache($key) $leaves
+  return $leaves
+}
+
+# The leaf of the flop's clock and gate whose driver is nearest, among those
+# with fewer than max_sinks flops if any is within reach. Leaves that also
+# drive tree cells are taken only where no pure leaf is left.
+proc eco_clock {flop_name pin kind root parity {max_sinks 20}} {
+  global eco_clock_sinks
+  set flop [eco_inst $flop_name]
+  set point [eco_center $flop]
+  set best {}
+  foreach leaf [eco_clock_leaves $kind $root] {
+    lassign $leaf net leaf_parity flops tree
+    if {$leaf_parity != $parity} continue
+    set name [$net getName]
+    if {![info exists eco_clock_sinks($name)]} { set eco_clock_sinks($name) $flops }
+    set full [expr {$eco_clock_sinks($name) >= $max_sinks}]
+    set rank [list $full [expr {$tree > 0}] [eco_distance $point [eco_driver_point $net]]]
+    if {$best eq "" || [eco_rank_less $rank [lindex $best 0]]} { set best [list $rank $net] }
+  }
+  if {$best eq ""} { error "ECO: no clock leaf of $kind $root with parity $parity for $flop_name" }
+  set net [lindex $best 1]
+  eco_pin $flop $pin $net
+  incr eco_clock_sinks([$net getName])
+  lappend ::eco_clock_choices [list $flop_name [$net getName] $eco_clock_sinks([$net getName]) \
+    [expr {[lindex $best 0 2] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+proc eco_rank_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y} { return 1 }
+    if {$x > $y} { return 0 }
+  }
+  return 0
+}
+
+# A reset or set pin goes on the leaf of its neighbour's tree whose driver is
+# nearest, at the neighbour's parity
+proc eco_tree_leaf {flop_name pin neighbour_name neighbour_pin} {
+  global eco_tree_cache
+  set flop [eco_inst $flop_name]
+  set start [[[eco_inst $neighbour_name] findITerm $neighbour_pin] getNet]
+  if {$start eq "NULL"} { error "ECO: $neighbour_name/$neighbour_pin is open" }
+  lassign [eco_tree_root $start] root parity
+  set key [$root getName]
+  if {![info exists eco_tree_cache($key)]} { set eco_tree_cache($key) [eco_tree_nets $root] }
+  set point [eco_center $flop]
+  set best ""
+  dict for {net leaf_parity} $eco_tree_cache($key) {
+    if {$leaf_parity != $parity} continue
+    set tree_only 1
+    foreach iterm [eco_loads $net] {
+      if {![eco_is_tree_cell [$iterm getInst]]} { set tree_only 0; break }
+    }
+    if {$tree_only} continue
+    set distance [eco_distance $point [eco_driver_point $net]]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  if {$best eq ""} { error "ECO: no leaf of the tree of $neighbour_name/$neighbour_pin for $flop_name" }
+  eco_pin $flop $pin [lindex $best 1]
+  lappend ::eco_tree_choices [list $flop_name $pin [[lindex $best 1] getName] \
+    [expr {[lindex $best 0] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+# SCE takes the scan enable net of the nearest base scan flop
+proc eco_scan_enable {flop_name} {
+  global eco_scan_flops
+  if {![info exists eco_scan_flops]} {
+    set eco_scan_flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match {*__sdf*} [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "NONE"} continue
+      set iterm [$inst findITerm SCE]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      lappend eco_scan_flops [concat [eco_center $inst] [list [$iterm getNet]]]
+    }
+  }
+  set flop [eco_inst $flop_name]
+  set point [eco_center $flop]
+  set best ""
+  foreach entry $eco_scan_flops {
+    set distance [eco_distance $point [lrange $entry 0 1]]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [lindex $entry 2]] }
+  }
+  eco_pin $flop SCE [lindex $best 1]
+}
+
+# SWEEP
+
+# Cells that are never swept: registers and latches, clock gates, macros,
+# taps, port buffers, clock tree cells and the patch's own cells
+proc eco_kept {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} { return 1 }
+  if {[regexp {__s?e?df|__s?dl|__s?dlclkp} [$master getName]]} { return 1 }
+  if {[string match "eco1_*" [$inst getName]]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+proc eco_unloaded {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] || [llength [eco_loads $net]]} { return 0 }
+  }
+  return [expr {$outputs > 0}]
+}
+
+# Base cells left with no load are removed, with the antenna diodes on their
+# outputs, until none is left. Cells are held by name, since a diode or a
+# driver met again may have been destroyed in the same pass.
+proc eco_sweep {{names ""}} {
+  set block [ord::get_db_block]
+  if {$names eq ""} { set names [lmap inst [$block getInsts] { $inst getName }] }
+  set removed {}
+  set diodes 0
+  while {[llength $names]} {
+    set next {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [eco_kept $inst] || ![eco_unloaded $inst]} continue
+      set inputs {}
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} { lappend outputs $net } else { lappend inputs $net }
+      }
+      lappend removed $name
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        foreach iterm [$net getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+          incr diodes
+        }
+        odb::dbNet_destroy $net
+      }
+      foreach net [lsort -unique $inputs] {
+        set driver [net_driver $net]
+        if {$driver ne "NULL"} { lappend next [[$driver getInst] getName] }
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+      }
+    }
+    set names [lsort -unique $next]
+  }
+  utl::info FLW 131 "ECO sweep: [llength $removed] cells and $diodes antenna diodes removed."
+  set ::eco_swept $removed
+  set ::eco_swept_diodes $diodes
+  return $removed
+}
+
+# SNAPSHOT
+
+# Master, location, orientation, status and signal nets of every instance
+proc eco_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend nets [[$iterm getMTerm] getName] [$net getName] }
+    }
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $snapshot
+}
