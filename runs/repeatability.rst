@@ -124,3 +124,12 @@ Both gave ``SIGNOFF PASS chiayi_de: 29 passed`` with rebuilt passing, and
 ``make signoff: every step passed``. Both ran with ``SIGNOFF_ARGS=--record``,
 so the record check wrote ``runs/signoff.csv`` rather than comparing it, and
 the file it wrote equals the committed one.
+
+``signoff run signoff/chiayi_de.toml --release`` on rel13c's database then
+compared the record too:
+
+::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS chiayi_de: 30 passed; not applicable: lock, frozen, levels, faults

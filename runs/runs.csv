@@ -91,3 +91,4 @@ rel13a,2026-12-24,d43554f,eco,0.308,0.000,0.030,,0,505675,71141,"equal to rel13b
 rel13a,2026-12-24,d43554f,final,0.308,0.000,0.030,,0,505675,71141,"sign-off: SIGNOFF FAIL, 28 passed, rebuilt failed (views of the old netlist); setup +0.256, hold ff +0.029; our checks pass, accept with model bound at every corner; rel13b gave the same verdict lines, views and figures; 89 min"
 rel13c,2026-12-24,07835ff,final,0.308,0.000,0.030,,0,505675,71141,"release 1.3: clean make signoff, nothing added; SIGNOFF PASS, 29 passed, rebuilt passing, record renewed to the same content; every stage database equal to rel13a and rel13d, GDS equal to rel13d; our checks pass; 98 min"
 rel13d,2026-12-24,07835ff,final,0.308,0.000,0.030,,0,505675,71141,"beside rel13c: the same databases, GDS, verdict and figures"
+rel13c_release,2026-12-24,07835ff,final,,,,,0,,,"signoff run --release on rel13c's database: SIGNOFF PASS, 30 passed, rebuilt 4 of 4, record 20 of 20"
