@@ -478,3 +478,17 @@ below.
      - ``make signoff`` from a clean checkout, with the base built from
        ``rtl/``, the patch applied to a copy and equivalence of the base
        netlist with the frozen RTL (planned)
+   * - E-10
+     - medium
+     - Found in the first trial of the logic stage, after the review. With
+       the fixes of E-2 and E-7 the 70 new ``reg_clk`` flops went on the
+       existing register port leaves, which left one leaf with 20 flops and
+       others with new flops up to 283 um from their driver, and two reset
+       leaves with 17 more loads each.
+     - The new flops of each leaf get leaf drivers of their own, copies of
+       the leaf's driver on the same input net, one for each group of up to
+       12 flops within 60 um. The base leaves keep their load and arrival,
+       and the new flops sit at the same depth of the tree (ECO plan,
+       Layout). This replaces the fix of E-7 and the leaf buffers of E-2.
+     - clock report and sign-off clocks on the ECO database, port registers
+       within 0.5 ns of the mean arrival (planned)

@@ -320,51 +320,61 @@ Layout
   coefficient store copy loads at least 16 clocks after the last read, so a
   copy flop there would keep its reset value of 0, and every pixel that is not
   bypassed would be 0 after a pixel reset.
-* A new ``pix_clk`` flop goes on an existing leaf of that tree that has room
-  under the cluster rule (20 registers within 120 um). Where none has room, a
-  new leaf buffer is driven from the same branch and gets the delay cells
-  that the clock tree stage's balancing would give it, up to the base's
-  balance target. The new leaf buffers are counted in the netlist change.
+* Each new flop first takes the leaf of its tree whose driver is nearest,
+  and each reset or set pin the nearest leaf of the reset tree that drives
+  its neighbour's pin. The new flops of one leaf then get leaf drivers of
+  their own, one for each group of up to 12 flops within 60 um. Each is a
+  copy of the leaf's driver, of the same cell, driven from the same net as
+  that driver. The new flops so sit at the leaf's depth of the tree, the
+  base leaves keep their load, slew and arrival, and no base clock pin
+  moves. The first trial put the flops on the base leaves themselves, which
+  left ``reg_clk`` leaves with up to 20 flops, some 283 um from their
+  driver, and reset leaves with 17 more loads.
 * Every new ``reg_clk`` flop is a port register in the clock report's sense
   (the first register after a register port input or the last before
-  ``cfg_rdata``). Sign-off holds each port register within 0.5 ns of the mean
-  clock arrival from which the port budgets count (specification, Clock
-  trees), and the spread of the group in our clock report is not the bar. The
-  70 new flops therefore go on existing leaves that already clock register
-  port registers, and no ``reg_clk`` leaf buffer is added. A leaf whose clock
-  pins then exceed the clock pin slew limit has its driver resized one step by
-  the ECO stage, as in any run. Whether the existing leaves take all 70 flops
-  within both limits is known only when the base database's leaves are read.
-* The new flops are scan flops. The register domain flops join chain 7 on
-  ``reg_clk``, and each group of 20 pixel domain flops joins the
-  ``pix_clk`` chain that passes nearest to it. The chain list is written
-  again with the netlist, so that every flop stays on a chain for the tester.
+  ``cfg_rdata``). Sign-off holds each port register within 0.5 ns of the
+  mean clock arrival from which the port budgets count (specification, Clock
+  trees). A copy of a register port leaf's driver gives its flops that
+  leaf's arrival, less the difference of one leaf's wire, and the clock
+  report and the sign-off's clock check measure it on the ECO database.
+* The new flops are scan flops. The flops of each new register (15 groups
+  of 10) are chained in nearest-neighbour order and go into a chain of
+  their clock as one group, ahead of the base flop where the added wire is
+  shortest, never behind a synchronizer's first stage. Only that base
+  flop's SCD pin changes, and the chains' first and last flops stay. The
+  stage reads the chains from ``scan_in`` to ``scan_out`` through any
+  buffers, holds them to the chain list of release 1.3, and writes the new
+  list.
 * The IHP reference is synthesized from the patched copy. It has no layout,
   so it needs no ECO.
 
-The ECO runs on the routed database before fill, the one that the flow's
-``eco`` stage saves, in this order:
+The ECO runs in ``build/eco1`` in these stages, each saving a database:
 
-1. Read the base database and the patched netlist, and write the change list
-   (registers by name, ``cfg_rdata`` drivers, the clock gate and leaf of each
-   new flop).
-2. Add the new cells, and make the cuts and connections of the list.
-3. Place the new cells in free rows near their loads, with every existing
-   cell fixed. The SRAM capture registers against ``dout1`` and the port
-   registers stay where they are, and legalization moves only new cells.
-4. Stitch the new flops into their chains and write the chain list.
-5. Route the new and touched nets only, by incremental global routing and
-   detailed routing. The old wires of each net whose pins changed are removed
-   first, and every other wire stays.
-6. Extract.
-7. Run the ECO stage's hold and electrical repair with that stage's margins
-   (specification, Timing repair and Electrical limits), including the
-   resizing of slow clock leaves. Cells that the repair adds are placed and
-   routed as in steps 3 and 5, and extracted again.
-8. Check DRC and antennas on the changed database. An antenna violation on a
-   rerouted net is repaired and the net routed again before fill.
-9. The final stage then adds fill, extracts and writes the views as in any
-   run, and the sign-off runs on the result.
+1. ``logic`` (``flow/eco1_logic.tcl``) reads the final database of release
+   1.3 and removes its fill. ``eco/patch_netlist.py`` compares the layout
+   netlist with the patched synthesized netlist and writes the change as a
+   Tcl script: the new registers, the D cones of the new and changed
+   registers, the ``cfg_rdata`` drivers and the new port buffers. The stage
+   runs it, removes the base gates that are left without a load, places
+   each new cell at the centre of its nets, gives the new flops their leaf
+   copies, stitches them into the chains, and legalizes with every base
+   cell locked. It lists the touched nets.
+2. ``route_detail`` (``flow/eco1_route.tcl``) removes the wires of the
+   touched nets and of the nets whose old li1 or met1 wires lie on a new
+   cell (``eco/blocked_nets.py``), routes the nets without wires globally
+   and in detail, and repairs antennas. Every other wire stays. In a fresh
+   session the global router has no routes to start from, so an incremental
+   global route rerouted nothing, and the detailed router took the new
+   connections through CS4. With the old wires on the new cells left in
+   place, the detailed router was still at 1,378 shorts after 16 rounds.
+3. ``eco`` runs the frozen flow's ECO stage (``flow/eco.tcl``) on the
+   result under the ECO's setup (``flow/chiayi_de_eco1/setup.tcl``):
+   extraction, and hold, slew and clock pin slew repair in rounds, each
+   routed again. The ECO's setup locks every base cell that keeps its cell
+   around each legalization, so that only new and resized cells move.
+4. ``final`` adds fill, writes the netlist and extracts, and ``make
+   eco1-gds eco1-views`` writes the GDS and the hand-off views of release
+   1.4 into ``build/eco1`` and ``build/eco1/handoff``.
 
 Other changes with the ECO
 --------------------------

@@ -1,47 +1,47 @@
 source $::env(FLOW_SETUP)
 source flow/lib.tcl
 source flow/trees.tcl
+source flow/scan.tcl
 source flow/eco_patch.tcl
+source flow/$design/route.tcl
 set_thread_count $::env(NUM_THREADS)
 set start [clock seconds]
+file mkdir $report_dir
 
-# BASE DATABASE
-# The routed database of the release before fill, with its run-time SRAM views
-set base_dir [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : $build_dir}]
-set eco_dir build/eco1
-file mkdir $eco_dir
-set view_dir $base_dir/views
-read_views
-read_db $base_dir/eco.odb
+# START
+# The routed database of release 1.3, without its fill
+read_views $repair_corners
+read_db $base_dir/final.odb
 read_constraints
 set_parasitics
+set_dont_use [concat $dont_use $repair_dont_use]
 set block [ord::get_db_block]
+remove_fillers
+set out [open $build_dir/base_cells.txt w]
+foreach inst [$block getInsts] { puts $out "[$inst getName]\t[[$inst getMaster] getName]" }
+close $out
 
 # PATCH
 exec python3 eco/patch_netlist.py --base $base_dir/final.v --patched $build_dir/synth.v \
   --registers eco/output_range.registers --lef $cell_lef --lef $view_dir/$sram_master.lef \
   --skip-port {scan_out*} --prefix eco1 --port-buffer $port_buffer --tie-cell $tie_cell \
-  --tcl $eco_dir/patch.tcl --report $eco_dir/patch.rpt >@ stdout
+  --tcl $build_dir/patch.tcl --report $report_dir/patch.rpt >@ stdout
 
 # Cells without a load in the base are listed, so that the sweep can be told
 # apart from them
 set unloaded_before [lmap inst [$block getInsts] { expr {![eco_kept $inst] && [eco_unloaded $inst] ? [$inst getName] : [continue]} }]
 set before [eco_snapshot]
-source $eco_dir/patch.tcl
+source $build_dir/patch.tcl
+
+# CLOCKS, RESETS AND SCAN
+eco_leaf_copies $eco_leaf_count $eco_leaf_span_um
+eco_stitch $base_dir/reports/scan_chains.txt $base_dir/synchronizers.txt $report_dir/scan_chains.txt
 
 # LEGALIZATION
-# Only the new cells move. Every base cell is locked for the placer and put
-# back to PLACED afterwards, since the ECO stage's repair may move it later.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco1_* [$inst getName]] && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# Only the new cells move, since the setup's detailed_placement locks the
+# start's cells
 set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_padding
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # CHANGES
@@ -74,20 +74,18 @@ set touched [lsort -unique $touched]
 set live {}
 set gone {}
 foreach name $touched {
-  if {[$block findNet $name] eq "NULL"} { lappend gone $name } else { lappend live $name }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { lappend gone $name } else { lappend live $net }
 }
 
-set out [open $eco_dir/touched_nets.txt w]
-puts $out [join $live "\n"]
+set out [open $report_dir/touched_nets.txt w]
+puts $out [join [lmap net $live { $net getName }] "\n"]
 close $out
-set out [open $eco_dir/removed_cells.txt w]
+set out [open $report_dir/removed_cells.txt w]
 foreach name $removed { puts $out "$name [lindex [dict get $before $name] 0]" }
 close $out
-set out [open $eco_dir/clock_leaves.txt w]
-foreach choice $::eco_clock_choices { puts $out [format "%-70s %-40s %3d %8.1f" {*}$choice] }
-close $out
-set out [open $eco_dir/tree_leaves.txt w]
-foreach choice $::eco_tree_choices { puts $out [format "%-70s %-8s %-40s %8.1f" {*}$choice] }
+set out [open $report_dir/leaf_copies.txt w]
+foreach entry $::eco_leaf_report { puts $out [format "%-16s %-8s %-45s %-40s %3d %8.1f" {*}$entry] }
 close $out
 
 set diodes [llength [lmap name $removed { expr {[string match *__diode_* [lindex [dict get $before $name] 0]] ? $name : [continue]} }]]
@@ -99,13 +97,13 @@ set summary [list \
   "base cells reconnected: [llength $changed]" \
   "nets touched: [llength $touched] ([llength $live] kept, [llength $gone] removed)" \
   "base cells without a load before the patch: [llength $unloaded_before]"]
-set out [open $eco_dir/logic.rpt w]
+set out [open $report_dir/logic.rpt w]
 puts $out [join $summary "\n"]
 close $out
 foreach line $summary { utl::info FLW 132 "ECO: $line" }
 if {[llength $moved]} { utl::error FLW 133 "ECO: base cells moved: [lrange $moved 0 9]" }
 
-# OUTPUT
-write_db $eco_dir/logic.odb
-write_verilog -remove_cells $tap_cell $eco_dir/logic.v
+save_stage logic
+write_verilog -remove_cells $tap_cell $build_dir/logic.v
 utl::info FLW 134 "ECO logic stage done in [expr {[clock seconds] - $start}] s."
+

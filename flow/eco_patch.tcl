@@ -225,29 +225,22 @@ proc eco_clock_leaves {kind root} {
   return $leaves
 }
 
-# The leaf of the flop's clock and gate whose driver is nearest, among those
-# with fewer than max_sinks flops if any is within reach. Leaves that also
-# drive tree cells are taken only where no pure leaf is left.
-proc eco_clock {flop_name pin kind root parity {max_sinks 20}} {
-  global eco_clock_sinks
+# The leaf of the flop's clock whose driver is nearest. Leaves that also
+# drive tree cells are taken only where no pure leaf is left. The flop is
+# connected later, by eco_leaf_copies.
+proc eco_clock {flop_name pin kind root parity} {
   set flop [eco_inst $flop_name]
   set point [eco_center $flop]
   set best {}
   foreach leaf [eco_clock_leaves $kind $root] {
     lassign $leaf net leaf_parity flops tree
     if {$leaf_parity != $parity} continue
-    set name [$net getName]
-    if {![info exists eco_clock_sinks($name)]} { set eco_clock_sinks($name) $flops }
-    set full [expr {$eco_clock_sinks($name) >= $max_sinks}]
-    set rank [list $full [expr {$tree > 0}] [eco_distance $point [eco_driver_point $net]]]
+    set rank [list [expr {$tree > 0}] [eco_distance $point [eco_driver_point $net]]]
     if {$best eq "" || [eco_rank_less $rank [lindex $best 0]]} { set best [list $rank $net] }
   }
   if {$best eq ""} { error "ECO: no clock leaf of $kind $root with parity $parity for $flop_name" }
-  set net [lindex $best 1]
-  eco_pin $flop $pin $net
-  incr eco_clock_sinks([$net getName])
-  lappend ::eco_clock_choices [list $flop_name [$net getName] $eco_clock_sinks([$net getName]) \
-    [expr {[lindex $best 0 2] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  lappend ::eco_leaf_requests [list clock $flop_name $pin [lindex $best 1]]
+  dict set ::eco_flop_clocks $flop_name $root
 }
 
 proc eco_rank_less {a b} {
@@ -258,8 +251,8 @@ proc eco_rank_less {a b} {
   return 0
 }
 
-# A reset or set pin goes on the leaf of its neighbour's tree whose driver is
-# nearest, at the neighbour's parity
+# A reset or set pin takes the leaf of its neighbour's tree whose driver is
+# nearest, at the neighbour's parity. It too is connected by eco_leaf_copies.
 proc eco_tree_leaf {flop_name pin neighbour_name neighbour_pin} {
   global eco_tree_cache
   set flop [eco_inst $flop_name]
@@ -281,9 +274,68 @@ proc eco_tree_leaf {flop_name pin neighbour_name neighbour_pin} {
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
   }
   if {$best eq ""} { error "ECO: no leaf of the tree of $neighbour_name/$neighbour_pin for $flop_name" }
-  eco_pin $flop $pin [lindex $best 1]
-  lappend ::eco_tree_choices [list $flop_name $pin [[lindex $best 1] getName] \
-    [expr {[lindex $best 0] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  lappend ::eco_leaf_requests [list reset $flop_name $pin [lindex $best 1]]
+}
+
+# LEAF COPIES
+# No base leaf takes new load. The new flops of each leaf get drivers of
+# their own, copies of the leaf's driver on the same input net, one at the
+# centre of each group of at most max_count flops within max_span. The new
+# flops then sit at the leaf's depth of the tree, and the base leaves keep
+# their load, slew and latency.
+proc eco_leaf_copies {max_count max_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach request $::eco_leaf_requests {
+    lassign $request kind flop_name pin net
+    dict lappend groups [$net getName] [list $kind $flop_name $pin]
+  }
+  set index 0
+  set report {}
+  dict for {leaf_name members} $groups {
+    set leaf [eco_net $leaf_name]
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} { error "ECO: leaf $leaf_name has no driver" }
+    set driver_inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    if {[llength $inputs] != 2} { error "ECO: leaf driver [$driver_inst getName] is not a buffer or inverter" }
+    lassign $inputs input_pin input_net
+    set sinks {}
+    foreach member $members {
+      lassign [eco_center [eco_inst [lindex $member 1]]] x y
+      lappend sinks [list $x $y {*}$member]
+    }
+    foreach group [split_sinks $sinks $max_count [expr {int($max_span * $dbu)}]] {
+      incr index
+      set name eco1_leaf_$index
+      set copy [eco_cell $name [[$driver_inst getMaster] getName]]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType [$leaf getSigType]
+      if {[$leaf getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule [$leaf getNonDefaultRule] }
+      eco_pin $copy $input_pin $input_net
+      eco_pin $copy [[$driver getMTerm] getName] $net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink x y kind flop_name pin
+        eco_pin [eco_inst $flop_name] $pin $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $group]
+      lassign [outside_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}] [expr {int(2.0 * $dbu)}]] x y
+      $copy setLocation [expr {int($x - [[$copy getMaster] getWidth] / 2)}] [expr {int($y - [[$copy getMaster] getHeight] / 2)}]
+      $copy setPlacementStatus PLACED
+      lappend report [list $name [lindex $group 0 2] $leaf_name [$driver_inst getName] $count \
+        [expr {[eco_distance [list $x $y] [eco_center $driver_inst]] / double($dbu)}]]
+    }
+  }
+  set ::eco_leaf_report $report
+  utl::info FLW 135 "ECO: [llength $::eco_leaf_requests] clock and reset pins on $index leaf copies of [dict size $groups] leaves."
 }
 
 # SCE takes the scan enable net of the nearest base scan flop
@@ -306,6 +358,160 @@ proc eco_scan_enable {flop_name} {
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [lindex $entry 2]] }
   }
   eco_pin $flop SCE [lindex $best 1]
+}
+
+# SCAN STITCH
+
+# The scan flop whose SCD a net reaches through buffers and inverters, or the
+# scan output port that it reaches, or NULL
+proc eco_scan_next {net} {
+  set queue [list $net]
+  set seen {}
+  set found {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [eco_loads $net] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[eco_is_tree_cell $inst] || [string match {*__dlygate*} [[$inst getMaster] getName]]} {
+        set output [eco_output $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  if {[llength $found] > 1} { error "ECO: a scan net reaches [llength $found] scan inputs" }
+  return [lindex $found 0]
+}
+
+# The chains of the start, traced from each scan input port to its output
+proc eco_read_chains {count} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set index 0} {$index < $count} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while 1 {
+      lassign [eco_scan_next $net] kind next
+      if {$kind eq "flop"} {
+        lappend flops $next
+        set net [[$next findITerm Q] getNet]
+        if {[llength $flops] > 100000} { error "ECO: scan chain $index does not end" }
+      } elseif {$kind eq "port" && $next eq "scan_out\[$index\]"} {
+        break
+      } else {
+        error "ECO: scan chain $index breaks after [llength $flops] flops ($kind $next)"
+      }
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+# Each new register joins a chain of its clock as one group, ordered by
+# nearest neighbour, ahead of the base flop that keeps the added wire
+# shortest. No group goes behind a synchronizer's first stage. Only that
+# base flop's SCD changes, and the chains' ends stay as they were.
+proc eco_stitch {chain_file synchronizer_file report} {
+  set block [ord::get_db_block]
+  set in [open $chain_file]
+  set listed {}
+  foreach line [split [string trim [read $in]] "\n"] {
+    if {![regexp {^chain ([0-9]+) (\S+) ([0-9]+) (\S+) (\S+)$} $line -> index clock count first last]} {
+      error "ECO: unread line in $chain_file: $line"
+    }
+    lappend listed [list $index $clock $count $first $last]
+  }
+  close $in
+  set chains [eco_read_chains [llength $listed]]
+  foreach entry $listed flops $chains {
+    lassign $entry index clock count first last
+    set names [list [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    if {$names ne [list $count $first $last]} { error "ECO: chain $index reads $names, listed as $count $first $last" }
+  }
+  set first_stages [dict keys [synchronizer_stages $synchronizer_file]]
+
+  set groups {}
+  dict for {flop_name clock} $::eco_flop_clocks {
+    regsub -all {\\?\[[0-9]+\\?\]} $flop_name {} key
+    dict lappend groups [list $clock $key] [eco_inst $flop_name]
+  }
+  set inserted 0
+  foreach key [lsort [dict keys $groups]] {
+    set clock [lindex $key 0]
+    set group [dict get $groups $key]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $group {
+      lassign [eco_center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set best ""
+    foreach entry $listed flops $chains {
+      if {[lindex $entry 1] ne $clock} continue
+      for {set position 1} {$position < [llength $flops]} {incr position} {
+        set previous [lindex $flops [expr {$position - 1}]]
+        if {$previous in $first_stages} continue
+        set cost [expr {[eco_distance $centre [eco_center $previous]] + [eco_distance $centre [eco_center [lindex $flops $position]]]}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost [lindex $entry 0] $position $previous] }
+      }
+    }
+    if {$best eq ""} { error "ECO: no place in a $clock chain for [lindex $key 1]" }
+    lassign $best cost chain position previous
+
+    set order {}
+    set point [eco_center $previous]
+    while {[llength $group]} {
+      set nearest [lindex [lsort -integer -index 0 [lmap inst $group { list [eco_distance $point [eco_center $inst]] $inst }]] 0 1]
+      lappend order $nearest
+      set point [eco_center $nearest]
+      set group [lsearch -all -inline -not -exact $group $nearest]
+    }
+
+    set flops [lindex $chains $chain]
+    set next [lindex $flops $position]
+    set net [[$next findITerm SCD] getNet]
+    foreach inst $order {
+      eco_pin $inst SCD $net
+      set net [output_net $inst]
+    }
+    eco_pin $next SCD $net
+    lset chains $chain [linsert $flops $position {*}$order]
+    incr inserted [llength $order]
+  }
+
+  # Ties left without a load
+  set ties 0
+  foreach inst [$block getInsts] {
+    if {![string match eco1_tie_* [$inst getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [eco_loads $net]]} { set used 1 }
+    }
+    if {$used} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} { odb::dbNet_destroy $net }
+    }
+    odb::dbInst_destroy $inst
+    incr ties
+  }
+
+  set out [open $report w]
+  foreach entry $listed flops $chains {
+    puts $out [format "chain %d %s %d %s %s" [lindex $entry 0] [lindex $entry 1] [llength $flops] \
+      [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  }
+  close $out
+  utl::info FLW 136 "ECO: $inserted flops stitched into the scan chains in [dict size $groups] groups, $ties ties removed."
 }
 
 # SWEEP

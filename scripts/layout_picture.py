@@ -18,6 +18,7 @@ MACRO = (120, 60, 70)
 HARD = (70, 70, 70)
 SOFT = (45, 45, 60)
 PORT = (255, 255, 0)
+NEW = (255, 40, 40)
 
 
 def write_png(path, width, height, pixels):
@@ -96,6 +97,24 @@ for port in block.getBTerms():
             for y in range(max(0, y0 - 2), min(height, y1 + 3)):
                 for x in range(max(0, x0 - 2), min(WIDTH, x1 + 3)):
                     pixels[(y * WIDTH + x) * 3:(y * WIDTH + x) * 3 + 3] = bytes(PORT)
+
+# Cells that are not in a start database's list, such as an ECO's, on top
+if os.environ.get("PICTURE_BASE"):
+    with open(os.environ["PICTURE_BASE"]) as listing:
+        base = {line.rstrip("\n").split("\t")[0] for line in listing if line.strip()}
+    marked = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if inst.getName() in base or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
+            continue
+        x0, x1, y0, y1 = box_pixels(inst.getBBox())
+        x = (x0 + x1) // 2
+        y = (y0 + y1) // 2
+        for row in range(max(0, y - 1), min(height, y + 2)):
+            for column in range(max(0, x - 1), min(WIDTH, x + 2)):
+                pixels[(row * WIDTH + column) * 3:(row * WIDTH + column) * 3 + 3] = bytes(NEW)
+        marked += 1
+    print("cells marked as new:", marked)
 
 write_png(os.environ["PICTURE_PNG"], WIDTH, height, pixels)
 print("layout picture", os.environ["PICTURE_PNG"], WIDTH, "x", height)

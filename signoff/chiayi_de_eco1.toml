@@ -120,3 +120,12 @@ stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
 
 
+
+# Release 1.4's views, kept apart from release 1.3's
+[[rebuilt]]
+committed = "views/eco1/chiayi_de.lef"
+built = "build/eco1/handoff/chiayi_de.lef"
+
+[[rebuilt]]
+committed = "views/eco1/chiayi_de_*.lib"
+built = "build/eco1/handoff/chiayi_de_*.lib"

@@ -1,0 +1,45 @@
+# ECO 1 reads the block's own settings and works in a folder of its own
+source flow/chiayi_de/setup.tcl
+set base_dir build/chiayi_de
+set build_dir build/eco1
+set report_dir $build_dir/reports
+set view_dir $base_dir/views
+
+# LEAF COPIES
+set eco_leaf_count 12
+set eco_leaf_span_um 60
+
+# BASE PLACEMENT
+# The frozen flow's repair and fill stages run on the ECO's database. Every
+# cell of the start that keeps its master is locked around their
+# legalization, so that only new and resized cells move.
+proc eco_base_cells {} {
+  if {![info exists ::eco_base]} {
+    set in [open $::build_dir/base_cells.txt]
+    set ::eco_base {}
+    foreach line [split [read $in] "\n"] {
+      set fields [split $line "\t"]
+      if {[llength $fields] == 2} { dict set ::eco_base {*}$fields }
+    }
+    close $in
+  }
+  return $::eco_base
+}
+
+if {[info commands ::eco_free_detailed_placement] eq ""} {
+  rename ::detailed_placement ::eco_free_detailed_placement
+}
+proc ::detailed_placement {args} {
+  set base [eco_base_cells]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base $name] || [dict get $base $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set failed [catch {uplevel 1 [list ::eco_free_detailed_placement {*}$args]} message]
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {$failed} { error $message }
+}

@@ -1,0 +1,92 @@
+source $::env(FLOW_SETUP)
+source flow/lib.tcl
+source flow/trees.tcl
+source flow/$design/route.tcl
+set_thread_count $::env(NUM_THREADS)
+set start [clock seconds]
+load_stage logic $repair_corners
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# In a fresh session the global router has no routes to start from, so an
+# incremental route there rerouted nothing ("rerouting 0 nets"), and the
+# detailed router took the new connections off any guide, through CS4. The
+# touched nets, and the nets whose old li1 or met1 wires lie on a new cell,
+# lose their wires and are routed globally again instead. The second kind left the
+# detailed router at 1,378 shorts after 16 rounds in a trial without it.
+set ::env(ECO_ODB) $build_dir/logic.odb
+set ::env(ECO_BASE_CELLS) $build_dir/base_cells.txt
+set ::env(ECO_BLOCKED_NETS) $report_dir/blocked_nets.txt
+exec openroad -python -exit eco/blocked_nets.py 2>@ stderr
+set names {}
+foreach file [list $report_dir/touched_nets.txt $report_dir/blocked_nets.txt] {
+  set in [open $file]
+  lappend names {*}[split [string trim [read $in]] "\n"]
+  close $in
+}
+set names [lsort -unique $names]
+
+set rerouted 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "ECO: touched net $name is missing" }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+utl::info FLW 137 "ECO: [llength $names] touched and blocked nets, wires of $rerouted removed."
+
+# The global router routes the nets without wires and leaves the others.
+# The rows along the macro edges are closed as in the flow's global route,
+# which leaves a few gcells at a pin over capacity (17 in the first trial),
+# so congestion is allowed and the detailed router settles it.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+close_macro_pin_rows $macro_track_pitch
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global.congestion.rpt -allow_congestion -verbose
+
+# DETAILED ROUTE
+# A new cell beside an old one can leave a pin of an untouched net without an
+# access point among that net's old wires, and the router stops (DRT-1231, on
+# a reset pin of the regression in the first trial). The wires of the pin's
+# net are then removed and the route is run again, as in the ECO stage.
+proc route_round {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] { set pin }]
+    if {![llength $pins] || $attempt == 4} { error "detailed route: $message" }
+    set removed 0
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "detailed route: no instance for pin $pin" }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+    utl::warn FLW 139 "Detailed route stopped on [llength $pins] pins without access points, $removed wires removed, attempt [expr {$attempt + 1}]."
+  }
+}
+
+set route_args [list -output_drc $report_dir/route_detail.drc.rpt -verbose 1]
+route_round {*}$route_args
+
+# ANTENNAS
+set antenna_round 0
+while {[check_antennas] > 0 && $antenna_round < $antenna_rounds} {
+  incr antenna_round
+  puts "antenna round $antenna_round"
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+  route_round {*}$route_args
+}
+check_antennas -report_file $report_dir/route_detail.antenna.rpt
+
+save_stage route_detail
+utl::info FLW 138 "ECO route stage done in [expr {[clock seconds] - $start}] s."
