@@ -227,7 +227,8 @@ eco1-ihp: eco1-src
 # ECO 1 LAYOUT
 # The patched RTL is synthesized in the copy. The ECO's own stage copies the
 # changed cones onto release 1.3's routed database and stitches the new flops
-# into the chains, and the next reroutes the touched nets. The frozen flow's repair,
+# into the chains, the next reroutes the touched nets, and the third repairs
+# antennas. The frozen flow's repair,
 # fill and view scripts then run on it under the ECO's setup.
 ECO1_FLOW := FLOW_SETUP=flow/chiayi_de_eco1/setup.tcl
 ECO1_LIB := $(FLOW_LIB) flow/chiayi_de_eco1/setup.tcl
@@ -235,7 +236,8 @@ ECO1_HANDOFF := $(ECO1)/handoff
 ECO1_MODEL_DIR := $(ECO1)/model
 
 $(ECO1)/logic.inputs: INPUTS = $(ECO1_LIB) flow/eco1_logic.tcl flow/eco_patch.tcl eco/patch_netlist.py eco/netlist.py eco/output_range.registers
-$(ECO1)/route_detail.inputs: INPUTS = $(ECO1_LIB) flow/eco1_route.tcl eco/blocked_nets.py flow/chiayi_de/route.tcl
+$(ECO1)/route_wires.inputs: INPUTS = $(ECO1_LIB) flow/eco1_route.tcl flow/eco_patch.tcl eco/blocked_nets.py flow/chiayi_de/route.tcl
+$(ECO1)/route_detail.inputs: INPUTS = $(ECO1_LIB) flow/eco1_antenna.tcl flow/eco_patch.tcl flow/chiayi_de/route.tcl
 $(ECO1)/eco.inputs: INPUTS = $(ECO1_LIB) flow/eco.tcl flow/extract.tcl flow/chiayi_de/route.tcl flow/chiayi_de/eco.tcl
 $(ECO1)/final.inputs: INPUTS = $(ECO1_LIB) flow/final.tcl flow/chiayi_de/route.tcl
 $(ECO1)/views.inputs: INPUTS = $(ECO1_LIB) $(VIEWS_INPUTS)
@@ -249,8 +251,11 @@ $(ECO1)/synth.v: $(ECO1_SRC)/patched
 $(ECO1)/logic.odb: $(BUILD)/final.odb $(ECO1)/synth.v $(ECO1)/logic.inputs
 	$(ECO1_FLOW) $(OPENROAD) flow/eco1_logic.tcl > $(ECO1)/logic.log 2>&1 || { tail -20 $(ECO1)/logic.log; exit 1; }
 
-$(ECO1)/route_detail.odb: $(ECO1)/logic.odb $(ECO1)/route_detail.inputs
-	$(ECO1_FLOW) $(OPENROAD) flow/eco1_route.tcl > $(ECO1)/route_detail.log 2>&1 || { tail -20 $(ECO1)/route_detail.log; exit 1; }
+$(ECO1)/route_wires.odb: $(ECO1)/logic.odb $(ECO1)/route_wires.inputs
+	$(ECO1_FLOW) $(OPENROAD) flow/eco1_route.tcl > $(ECO1)/route_wires.log 2>&1 || { tail -20 $(ECO1)/route_wires.log; exit 1; }
+
+$(ECO1)/route_detail.odb: $(ECO1)/route_wires.odb $(ECO1)/route_detail.inputs
+	$(ECO1_FLOW) $(OPENROAD) flow/eco1_antenna.tcl > $(ECO1)/route_detail.log 2>&1 || { tail -20 $(ECO1)/route_detail.log; exit 1; }
 
 $(ECO1)/eco.odb: $(ECO1)/route_detail.odb $(ECO1)/eco.inputs
 	$(ECO1_FLOW) $(OPENROAD) flow/eco.tcl > $(ECO1)/eco.log 2>&1 || { tail -20 $(ECO1)/eco.log; exit 1; }

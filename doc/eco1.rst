@@ -359,20 +359,25 @@ The ECO runs in ``build/eco1`` in these stages, each saving a database:
    each new cell at the centre of its nets, gives the new flops their leaf
    copies, stitches them into the chains, and legalizes with every base
    cell locked. It lists the touched nets.
-2. ``route_detail`` (``flow/eco1_route.tcl``) removes the wires of the
+2. ``route_wires`` (``flow/eco1_route.tcl``) removes the wires of the
    touched nets and of the nets whose old li1 or met1 wires lie on a new
-   cell (``eco/blocked_nets.py``), routes the nets without wires globally
-   and in detail, and repairs antennas. Every other wire stays. In a fresh
-   session the global router has no routes to start from, so an incremental
-   global route rerouted nothing, and the detailed router took the new
-   connections through CS4. With the old wires on the new cells left in
-   place, the detailed router was still at 1,378 shorts after 16 rounds.
-3. ``eco`` runs the frozen flow's ECO stage (``flow/eco.tcl``) on the
+   cell (``eco/blocked_nets.py``), and routes the nets without wires
+   globally and in detail. Every other wire stays. In a fresh session the
+   global router has no routes to start from, so an incremental global
+   route rerouted nothing, and the detailed router took the new connections
+   through CS4. With the old wires on the new cells left in place, the
+   detailed router was still at 1,378 shorts after 16 rounds.
+3. ``route_detail`` (``flow/eco1_antenna.tcl``) repairs antennas in a
+   session of its own. ``repair_antennas`` crashed on this database (in
+   ``setDiodeLoc``), in the routing session and in a fresh one, so each
+   violating gate pin gets a diode from the script, placed beside the gate,
+   and its net is routed again, for up to five rounds.
+4. ``eco`` runs the frozen flow's ECO stage (``flow/eco.tcl``) on the
    result under the ECO's setup (``flow/chiayi_de_eco1/setup.tcl``):
    extraction, and hold, slew and clock pin slew repair in rounds, each
    routed again. The ECO's setup locks every base cell that keeps its cell
    around each legalization, so that only new and resized cells move.
-4. ``final`` adds fill, writes the netlist and extracts, and ``make
+5. ``final`` adds fill, writes the netlist and extracts, and ``make
    eco1-gds eco1-views`` writes the GDS and the hand-off views of release
    1.4 into ``build/eco1`` and ``build/eco1/handoff``.
 

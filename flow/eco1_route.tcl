@@ -2,6 +2,7 @@ source $::env(FLOW_SETUP)
 source flow/lib.tcl
 source flow/trees.tcl
 source flow/$design/route.tcl
+source flow/eco_patch.tcl
 set_thread_count $::env(NUM_THREADS)
 set start [clock seconds]
 load_stage logic $repair_corners
@@ -48,45 +49,11 @@ close_macro_pin_rows $macro_track_pitch
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global.congestion.rpt -allow_congestion -verbose
 
 # DETAILED ROUTE
-# A new cell beside an old one can leave a pin of an untouched net without an
-# access point among that net's old wires, and the router stops (DRT-1231, on
-# a reset pin of the regression in the first trial). The wires of the pin's
-# net are then removed and the route is run again, as in the ECO stage.
-proc route_round {args} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] { set pin }]
-    if {![llength $pins] || $attempt == 4} { error "detailed route: $message" }
-    set removed 0
-    foreach pin $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} { error "detailed route: no instance for pin $pin" }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-    utl::warn FLW 139 "Detailed route stopped on [llength $pins] pins without access points, $removed wires removed, attempt [expr {$attempt + 1}]."
-  }
-}
-
 set route_args [list -output_drc $report_dir/route_detail.drc.rpt -verbose 1]
 route_round {*}$route_args
 
-# ANTENNAS
-set antenna_round 0
-while {[check_antennas] > 0 && $antenna_round < $antenna_rounds} {
-  incr antenna_round
-  puts "antenna round $antenna_round"
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
-  route_round {*}$route_args
-}
-check_antennas -report_file $report_dir/route_detail.antenna.rpt
-
-save_stage route_detail
+# The global router holds the routes of this session's nets only, and
+# repair_antennas crashed on it (in setDiodeLoc) in the third trial, so the
+# antennas are repaired in a session of their own
+save_stage route_wires
 utl::info FLW 138 "ECO route stage done in [expr {[clock seconds] - $start}] s."

@@ -514,6 +514,34 @@ proc eco_stitch {chain_file synchronizer_file report} {
   utl::info FLW 136 "ECO: $inserted flops stitched into the scan chains in [dict size $groups] groups, $ties ties removed."
 }
 
+# ROUTING
+# A new cell beside an old one can leave a pin of an untouched net without an
+# access point among that net's old wires, and the router stops (DRT-1231, on
+# a reset pin of the regression in the first trial). The wires of the pin's
+# net are then removed and the route is run again, as in the ECO stage.
+proc route_round {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] { set pin }]
+    if {![llength $pins] || $attempt == 4} { error "detailed route: $message" }
+    set removed 0
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "detailed route: no instance for pin $pin" }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+    utl::warn FLW 139 "Detailed route stopped on [llength $pins] pins without access points, $removed wires removed, attempt [expr {$attempt + 1}]."
+  }
+}
+
 # SWEEP
 
 # Cells that are never swept: registers and latches, clock gates, macros,
