@@ -44,6 +44,26 @@ set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_paddin
 detailed_placement
 check_placement -verbose
 
+# TIMING REPAIR ON PLACEMENT
+# The patched synthesis maps the clip to gates of the smallest drive, about
+# 20 levels deep, and with placement parasitics it missed setup by 9.3 ns.
+# The new logic is therefore repaired here, before it is routed, with every
+# base cell held: repair may size new cells and buffer their nets, but no
+# base cell changes or moves. repair_design works on every net and stopped
+# on a base net whose loads are held (RSZ-3006), so only repair_timing runs,
+# which follows the failing paths; the ECO stage repairs slew afterwards.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+estimate_parasitics -placement
+utl::info FLW 143 [format "ECO: setup %.3f ns with placement parasitics before repair." [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+repair_timing -setup -setup_margin $eco_repair_setup_margin_ns -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+utl::info FLW 144 [format "ECO: setup %.3f ns with placement parasitics after repair." [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+
 # CHANGES
 set after [eco_snapshot]
 set added {}

@@ -82,10 +82,68 @@ proc eco_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Each new cell goes to the mean of the centroids of its nets' other pins.
-# New cells without a placed neighbour take part from the pass after one of
-# their neighbours has a point. A cell on a port net is held at the pin.
-proc eco_place_centroids {names {passes 30}} {
+# New cells in the D cones of the given registers, through new gates, and
+# the new registers whose every load is in those cones, with their own cones
+proc eco_cone_cells {registers points} {
+  set cone {}
+  set queue {}
+  foreach register $registers { lappend queue [$register findITerm D] }
+  while 1 {
+    while {[llength $queue]} {
+      set queue [lassign $queue pin]
+      set net [$pin getNet]
+      if {$net eq "NULL"} continue
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![dict exists $points $inst] || $inst in $cone} continue
+      lappend cone $inst
+      if {[eco_is_flop $inst]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue $iterm }
+      }
+    }
+    # New registers that feed only the cone join it, with their D cones
+    set joined 0
+    dict for {inst point} $points {
+      if {$inst in $cone || ![eco_is_flop $inst]} continue
+      set output [$inst findITerm Q]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set loads [eco_loads [$output getNet]]
+      if {![llength $loads]} continue
+      # The register's own hold mux, which drives its D, is not a load
+      # outside the cone
+      set hold ""
+      set data [[$inst findITerm D] getNet]
+      if {$data ne "NULL" && [net_driver $data] ne "NULL"} { set hold [[net_driver $data] getInst] }
+      set inside 1
+      foreach load $loads {
+        if {[$load getInst] ni $cone && [$load getInst] ne $hold} { set inside 0; break }
+      }
+      if {!$inside} continue
+      lappend cone $inst
+      lappend queue [$inst findITerm D]
+      incr joined
+    }
+    if {!$joined} break
+  }
+  return $cone
+}
+
+# Each new cell goes to the weighted mean of the centroids of its nets'
+# other pins. The base pins of each net are summed once, and the new cells
+# are moved one after the other in each pass, so that a new cell sees its
+# neighbours' new places at once. A gate's output net weighs four times its
+# inputs, so that a cone gathers at the register it feeds and the long wire
+# falls on the cone's input, driven by a register. With all nets equal, the
+# reconstruction's clip spread over the 900 um between the coefficient store's
+# line copy and the output register, with a nand2_1 on 0.126 pF and 5.3 ns of
+# negative slack at placement in the second layout trial, and with 30 passes
+# of moves made together it stayed bunched at its ends (18 ns of negative
+# slack after routing, first trial). A new cell without a placed neighbour
+# takes part from the pass after one of its neighbours has a point. A cell
+# on a port net is held at the pin.
+proc eco_place_centroids {names {passes 400}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set points {}
@@ -102,40 +160,99 @@ proc eco_place_centroids {names {passes 30}} {
       }
     }
   }
+
+  # The D cone of each changed base register is put at the centre of its
+  # register group, with any new register that feeds only that cone and the
+  # cone of that register's D. The reconstruction's clip so lies beside the
+  # output register, and the long wires fall on the cone's inputs, which
+  # registers drive.
+  set groups {}
+  dict for {inst point} $points {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [eco_loads [$iterm getNet]] {
+        set register [$load getInst]
+        if {[dict exists $points $register] || ![eco_is_flop $register] || [[$load getMTerm] getName] ne "D"} continue
+        regsub -all {\\?\[[0-9]+\\?\]} [$register getName] {} key
+        dict lappend groups $key $register
+      }
+    }
+  }
+  set sink_placed {}
+  dict for {key registers} $groups {
+    set registers [lsort -unique $registers]
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+      lassign [eco_center $register] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]]
+    set cone [eco_cone_cells $registers $points]
+    foreach inst $cone {
+      if {[dict get $points $inst] ne "" || $inst in $pinned} continue
+      dict set points $inst $centre
+      lappend sink_placed $inst
+    }
+    utl::info FLW 142 "ECO: [llength $cone] new cells at the centre of $key ([llength $registers] registers)."
+  }
+  set port_pinned [llength $pinned]
+  lappend pinned {*}$sink_placed
+
+  # Each free cell's nets: the sum and count of their base pins, and their
+  # other new cells
+  set moving {}
+  dict for {inst point} $points {
+    if {$inst in $pinned} continue
+    set gate [expr {![eco_is_flop $inst]}]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      set weight [expr {$gate && [$iterm isOutputSignal] ? 4.0 : 1.0}]
+      set base_x 0.0
+      set base_y 0.0
+      set base_count 0
+      set others {}
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        if {$owner eq $inst} continue
+        if {[dict exists $points $owner]} {
+          lappend others $owner
+        } else {
+          lassign [eco_center $owner] x y
+          set base_x [expr {$base_x + $x}]
+          set base_y [expr {$base_y + $y}]
+          incr base_count
+        }
+      }
+      lappend nets [list $base_x $base_y $base_count $others $weight]
+    }
+    dict set moving $inst $nets
+  }
+
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set next {}
-    dict for {inst point} $points {
-      if {$inst in $pinned} continue
+    dict for {inst nets} $moving {
       set sum_x 0.0
       set sum_y 0.0
-      set count 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-        set net_x 0.0
-        set net_y 0.0
-        set net_count 0
-        foreach other [$net getITerms] {
-          set owner [$other getInst]
-          if {$owner eq $inst} continue
-          if {[dict exists $points $owner]} {
-            set xy [dict get $points $owner]
-            if {$xy eq ""} continue
-          } else {
-            set xy [eco_center $owner]
-          }
+      set count 0.0
+      foreach entry $nets {
+        lassign $entry net_x net_y net_count others weight
+        foreach owner $others {
+          set xy [dict get $points $owner]
+          if {$xy eq ""} continue
           set net_x [expr {$net_x + [lindex $xy 0]}]
           set net_y [expr {$net_y + [lindex $xy 1]}]
           incr net_count
         }
         if {!$net_count} continue
-        set sum_x [expr {$sum_x + $net_x / $net_count}]
-        set sum_y [expr {$sum_y + $net_y / $net_count}]
-        incr count
+        set sum_x [expr {$sum_x + $weight * $net_x / $net_count}]
+        set sum_y [expr {$sum_y + $weight * $net_y / $net_count}]
+        set count [expr {$count + $weight}]
       }
-      if {$count} { dict set next $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+      if {$count > 0} { dict set points $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
     }
-    dict for {inst point} $next { dict set points $inst $point }
   }
 
   set core [$block getCoreArea]
@@ -152,7 +269,7 @@ proc eco_place_centroids {names {passes 30}} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
-  utl::info FLW 130 "ECO: [dict size $points] new cells placed at their centroids, [llength $pinned] at port pins, $unplaced without a neighbour."
+  utl::info FLW 130 "ECO: [dict size $points] new cells placed, $port_pinned at port pins, [llength $sink_placed] beside the registers they feed, $unplaced without a neighbour."
 }
 
 # TREE LEAVES

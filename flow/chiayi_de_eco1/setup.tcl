@@ -9,6 +9,10 @@ set view_dir $base_dir/views
 set eco_leaf_count 12
 set eco_leaf_span_um 60
 
+# REPAIR ON PLACEMENT
+# The setup margin of the flow's repair after the clock tree
+set eco_repair_setup_margin_ns 0.05
+
 # BASE PLACEMENT
 # The frozen flow's repair and fill stages run on the ECO's database. Every
 # cell of the start that keeps its master is locked around their

@@ -1,0 +1,96 @@
+ECO 1 trials: routing and placing the change
+============================================
+
+Trials of the ECO's layout stages in a clone of commit beb3c49 (release 1.3's
+final database from run rel13c copied into its build folder), with the
+stage scripts as they stood at each step. Each trial decided a change to
+the scripts, which commits 8745c7b and 8c02f2d and the placement change
+after them hold.
+
+Trial 1: one session, incremental global route
+----------------------------------------------
+
+The logic stage (cone copy, sweep, leaf copies, scan stitch, legalization)
+ran in the same session as the routing, with the global router started in
+incremental mode before the edits. The logic part worked: 817 cells added,
+242 removed (134 gates and 108 antenna diodes), no base cell moved, 150
+flops stitched in 15 groups, 260 clock and reset pins on 47 leaf copies of
+31 leaves. The routing did not::
+
+    [INFO FLW-0137] ECO: wires of 237 touched nets removed.
+    Signal 11 received
+     2# grt::GlobalRouter::updateDirtyRoutes(bool)
+     3# grt::GlobalRouter::endIncremental(bool)
+
+The sweep destroys nets, and the global router keeps a destroyed net among
+its changed nets (a use-after-free, fixed upstream after the installed
+version). Fix: the logic stage saves its database, and the routing runs in
+a session of its own, in which no net is destroyed.
+
+Trial 2: incremental global route in a fresh session
+----------------------------------------------------
+
+The route session started the incremental global route, marked each
+touched net by taking one pin off and back on, and ran the detailed
+router. The router stopped on a pin without an access point (DRT-1231,
+``u_regression.sol_pipe[5]/RESET_B``, beside a new reset leaf copy), and
+after the wires of its net were removed it ran on, with no convergence::
+
+    [INFO DRT-0199]   Number of violations = 2013.
+    [INFO DRT-0199]   Number of violations = 1474.     (round 11)
+    [INFO DRT-0199]   Number of violations = 1378.     (round 16, stopped)
+
+A short route of the same database with the violations written out showed
+940 violations after round 1, 717 of them inside CS4, mostly shorts of
+``u_reconstruct.p_delay[1][130]`` to ``[138]`` with the macro. Their guides
+covered only the old part of each net. A separate test gave the cause::
+
+    global_route -start_incremental
+    (pin of u_reconstruct.p_delay[1][132] taken off and put back)
+    global_route -end_incremental
+    [INFO GRT-0009] rerouting 0 nets.
+
+In a fresh session the global router has no routes to start from, so the
+new connections had no guide, and the detailed router took them straight
+through CS4. Fix: the touched nets lose their wires and the global router
+routes every net without a wire (it leaves the routed ones alone). The
+nets whose old li1 or met1 wires lie on a new cell lose their wires too
+(``eco/blocked_nets.py``, 402 nets, 345 of them not touched otherwise).
+
+Trial 3: global route of the unrouted nets
+------------------------------------------
+
+::
+
+    [INFO FLW-0137] ECO: 1409 touched and blocked nets, wires of 582 removed.
+    [INFO GRT-0014] Routed nets: 1409
+    Total          1659935         30461            1.84%             2 /  2 /  6
+    [INFO DRT-0199]   Number of violations = 0.
+
+The closed macro pin rows left a few gcells over capacity (17 at the first
+try, which stopped on GRT-0116), so the route allows congestion and the
+detailed router settles it: 0 violations after a few rounds, in 397 s.
+Then 57 gate pins broke the antenna rules, and ``repair_antennas`` crashed
+on the database, in the routing session and again in a fresh one::
+
+    [INFO GRT-0012] Found 75 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox()
+     3# grt::RepairAntennas::setDiodeLoc(...)
+
+Fix: the antenna stage places a diode beside each violating gate itself and
+routes the net again. Three rounds took the pins from 57 to 6, 2 and 0,
+with 65 diodes (857 s).
+
+The frozen flow's ECO stage then read the extracted parasitics::
+
+    eco round 0: setup -18.115 ns, hold 0.007 ns, 694 slew and capacitance misses, 0 clock pins over 0.150 ns at tt
+
+The worst path runs from the coefficient store's new line copy through the
+range clip to ``u_reconstruct.out_data[8]``, with nets of up to 0.137 pF on
+o21ai_0, a21oi_1 and nand2_1 gates and slews of up to 6.5 ns. The
+centroid placement had made 30 passes, moving all cells together, so the
+25 levels of the clip between the line copy and the output register, 900
+um apart, never spread out. The stage was stopped. Fix: each new cell is
+moved in turn within a pass, with the base pins of its nets summed once,
+for 400 passes.
