@@ -186,19 +186,23 @@ on the IHP reference. The layout: the flow through global placement, the
 early sign-off on the placed database, and our floorplan check with its
 failing examples. `make test` runs only the tests.
 
-The whole sign-off, from a clean checkout, takes about an hour and a half on
-eight threads (1 h 29 min in runs rel13a and rel13b, which ran side by side,
-and 3 h 2 min in run closure2 before detailed routing got faster):
+The whole sign-off, from a clean checkout, builds and signs off both
+releases:
 
     make signoff NUM_THREADS=8
 
-It runs the flow to GDS and the views, the IHP synthesis, the full sign-off
-command on sky130 and `--only lock,design,bench,gatesim` on IHP, and our own
-checks on the final database: scan flush, four-state simulation on the RTL
-and on the layout netlist, the acceptance of the hand-off views, floorplan
-targets, SRAM capture order and the clock report. Every step runs, and the
-target fails if any failed. `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv` after a change that moves the main figures.
+It runs release 1.3's flow to GDS and the views with the three syntheses
+beside it (the IHP reference and the patched copy on both kits), then
+release 1.3's sign-off beside ECO 1's layout stages, then ECO 1's sign-off.
+Each release gets the full sign-off command on sky130 and `--only
+lock,design,bench,gatesim` on IHP, and our own checks on its final
+database: scan flush, four-state simulation on the RTL and on the layout
+netlist, the acceptance of the hand-off views, floorplan targets, SRAM
+capture order and the clock report. Every step runs, and the target fails
+if any failed. `SIGNOFF_ARGS=--record` and `ECO1_SIGNOFF_ARGS=--record`
+renew `runs/signoff.csv` after a change that moves the main figures, and
+`ECO1_SIGNOFF_ARGS=--release` holds the ECO to the release bars. Release
+1.3 alone took 1 h 30 min on eight threads (runs rel13a to rel13d).
 
 Flow stages, each saving a database in `build/chiayi_de/`: `make synth`,
 `floorplan`, `place_global`, `place`, `cts`, `route_global`, `route_detail`,
@@ -229,11 +233,19 @@ the release figures are made). Two clean builds of one commit give the same
 database at every stage; global placement gave the same database at one and
 at eight threads (runs/repeatability.rst).
 
-ECO 1: `make eco1-src` applies `eco/output_range.patch` to a copy of the
-sources in `build/eco1/src`, `make eco1-test` runs the patched model tests
-and bench on both kits (part of `make test`), and `make eco1-ihp`
-synthesizes the IHP reference from the patched copy and runs its gate
-simulation.
+ECO 1 (the programmable output range, release 1.4) runs on release 1.3's
+final database in `build/eco1/`. `make eco1-src` applies
+`eco/output_range.patch` to a copy of the sources in `build/eco1/src`, and
+`make eco1-test` runs the patched model tests and bench on both kits (part
+of `make test`). `make eco1-synth` synthesizes the patched copy and `make
+eco1-ihp` its IHP reference. The ECO's stages are `logic` (the changed cones
+copied from the patched netlist, placed and repaired, the new flops on copies
+of their clock and reset leaf drivers and stitched into the chains),
+`route_wires`, `route_detail` (antennas), then the frozen flow's `eco` and
+`final` stages under the ECO's setup: `make eco1`, `make eco1-gds` and `make
+eco1-views` (into `build/eco1/handoff/`), and `make eco1-release-views`
+copies the LEF and models into `views/eco1/`. `make eco1-checks` runs our
+own checks on the ECO's database, netlist and views.
 
 ## Layout of the repository
 
