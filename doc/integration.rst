@@ -24,6 +24,40 @@ the scan flush, four-state on the RTL and on the layout netlist, the
 acceptance of the hand-off views, the floorplan targets, the capture order
 and our clock report.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the output range (OUTPUT_RANGE at 0x18, Chiayi-DE
+interface, Registers) as ECO 1 on release 1.3's routed database. The pins,
+their edges, layers and order, the outline, the supply straps and the
+latency are those of release 1.3, and the tables below hold for both
+releases except where this section says otherwise. Its views are in
+``views/eco1/`` (the LEF abstract and the three timing models) and in
+``build/eco1/handoff/`` after ``make eco1-gds eco1-views`` (netlist, SPEF,
+SDC, pin order), with the GDS in ``build/eco1/final.gds``.
+
+* The top must connect ``cfg_wdata[25:16]`` and ``cfg_rdata[25:16]`` to bits
+  25:16 of its bus. Release 1.3 does not read ``cfg_wdata[31:16]`` and
+  drives read data bits 16, 17, 19, 20, 21 and 23 at 0, so a top made for
+  it may have tied or left them open. With ``cfg_wdata[25:16]`` tied low
+  every write of OUTPUT_RANGE stores HIGH = 0, and after the next update
+  every pixel that is not bypassed is 0.
+* 0x18 is mapped from release 1.4. Software for release 1.3 that writes
+  there as an unmapped address changes the range (all ones gives LOW = HIGH
+  = 1023, all zeros LOW = HIGH = 0).
+* In release 1.4 ``cfg_wdata[25:16]`` carry gate area in the abstract and
+  arcs in the models, and so do read data bits 16, 17, 19, 20, 21 and 23.
+  ``cfg_wdata[31:26]`` and read data bits 26 to 29 and 31 still have none.
+
+Before its first update the top checks the new pins by read-back:
+
+1. Write 0x03AC0040 to 0x18 and read it. The read must return 0x03AC0040.
+2. Write 0x005303BF and read it. The read must return 0x005303BF.
+3. Write 0x03FF0000, which puts the reset range back into staging.
+
+The two values set every bit of both fields once to 0 and once to 1, so a
+tied or open bit of either bus fails one of the reads.
+
 Outline and placement
 ---------------------
 

@@ -92,3 +92,7 @@ rel13a,2026-12-24,d43554f,final,0.308,0.000,0.030,,0,505675,71141,"sign-off: SIG
 rel13c,2026-12-24,07835ff,final,0.308,0.000,0.030,,0,505675,71141,"release 1.3: clean make signoff, nothing added; SIGNOFF PASS, 29 passed, rebuilt passing, record renewed to the same content; every stage database equal to rel13a and rel13d, GDS equal to rel13d; our checks pass; 98 min"
 rel13d,2026-12-24,07835ff,final,0.308,0.000,0.030,,0,505675,71141,"beside rel13c: the same databases, GDS, verdict and figures"
 rel13c_release,2026-12-24,07835ff,final,,,,,0,,,"signoff run --release on rel13c's database: SIGNOFF PASS, 30 passed, rebuilt 4 of 4, record 20 of 20"
+eco1_trial1,2026-12-24,8745c7b,eco1 logic,,,,,,,,"ECO 1 logic and routing in one session: 817 cells added, 242 removed, no base cell moved; global_route -end_incremental crashed on nets destroyed by the sweep"
+eco1_trial2,2026-12-24,8745c7b,eco1 route,,,,,1378,,,"incremental global route in a fresh session rerouted 0 nets; detailed route through CS4, 1378 violations after 16 rounds, stopped"
+eco1_trial3,2026-12-24,8c02f2d,eco1 eco,-18.115,,0.007,6,0,,,"touched and blocked nets routed again: 0 violations; antennas 57 to 0 with 65 diodes by script (repair_antennas crashed); ECO stage round 0 at -18.115 ns and 694 slew misses from the spread clip, stopped"
+eco1_trial4,2026-12-24,bb4ef11,eco1 logic,-0.135,,,,,,,"clip beside the output register, weighted centroids, setup repair on placement parasitics with base cells held: -9.549 to -0.135 ns, 841 cells added; detailed route 0 violations after 2450 s"
