@@ -602,20 +602,23 @@ Status
   150 new flops, every register name of the frozen netlist kept. The
   changed registers are ``cfg_rdata[0]`` to ``[9]``, ``cfg_rdata[18]`` and
   ``out_data[0]`` to ``[9]`` of the reconstruction.
-* The logic step of the ECO is scripted (``flow/eco1_logic.tcl`` with
-  ``eco/patch_netlist.py``). On the routed database of release 1.3 it copies
-  the cones of the 150 new and 21 changed registers from the patched
-  netlist (920 cells added, 242 removed, no base cell moved), and
-  ``eco/check_equiv.py`` proved the result equivalent to the patched
-  netlist in functional mode (ABC cec over every register's next state,
-  the outputs and the macro and clock-gate inputs, registers paired by
-  name). It was run by hand on a copy of the database, not yet from make.
-  It copies whole cones (610 cells, against about 250 estimated) and does
-  not yet stitch the new flops into the chains, check the leaf loads, or
-  route.
-* Not done: the routing, repair and checks of the ECO database,
-  the ECO's sign-off (equivalence, gate simulation, coverage, mutants,
-  timing and layout checks, the frozen targets), the IHP gate simulation of
-  the patched netlist, the views of release 1.4 and the integration notes
-  for it. The frozen targets in the ECO's configuration were set from the
-  patched synthesis before any ECO run.
+* The ECO's layout stages are scripted and run from make (``make eco1``).
+  Their trials (ECO 1 trials record) fixed four faults: the global router
+  crashed on nets destroyed in an incremental session, an incremental global
+  route in a fresh session rerouted nothing and the detailed router took the
+  new nets through CS4, ``repair_antennas`` crashed on the ECO database,
+  and a centroid placement spread the clip over 900 um with 18 ns of
+  negative slack. In the fourth trial the logic stage added 841 cells
+  (removing 134 gates and 108 antenna diodes, moving no base cell), the
+  setup repair on placement parasitics took the new logic from -9.549 to
+  -0.135 ns with 26 buffers and 22 resizes, and the detailed route of the
+  1,121 touched and blocked nets reached 0 violations in 41 minutes.
+* ``eco/check_equiv.py`` proved the first version of the logic step
+  equivalent to the patched netlist in functional mode (ABC cec). The
+  sign-off's own equivalence check is the one that counts for the ECO.
+* The IHP reference of the patched copy passes its bench on the
+  synthesized netlist (16 of 16 bench items, 12 of 13 gate simulation
+  items). The gate simulation item on a layout netlist has nothing to run
+  on, as for release 1.3, and is on the pending list.
+* The patched RTL passes coverage and mutants in the ECO's configuration
+  (``--only lock,design,bench,mutants,coverage`` in the trial clone).

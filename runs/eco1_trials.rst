@@ -94,3 +94,35 @@ centroid placement had made 30 passes, moving all cells together, so the
 um apart, never spread out. The stage was stopped. Fix: each new cell is
 moved in turn within a pass, with the base pins of its nets summed once,
 for 400 passes.
+
+Trial 4: cones beside their registers, repair on placement
+----------------------------------------------------------
+
+The centroid placement was changed twice and judged with placement
+parasitics before routing. Moving each cell in turn for 400 passes left the
+clip strung out (-5.3 ns, a nand2_1 on 0.126 pF). Weighting each gate's
+output net four times its inputs did not help either (-5.7 ns): the cone
+was still pulled towards its many inputs. The cone of each changed base
+register (``out_data`` and ``cfg_rdata``) is now put at the centre of its
+register group, with the new registers that feed only that cone (the
+coefficient store's line copy of the range) and their own cones, and the
+long wires fall on the cone's inputs, which registers drive.
+
+That placement still missed by 9.5 ns, since the patched synthesis maps the
+clip to about 20 levels of gates of the smallest drive. The logic stage now
+runs ``repair_timing -setup`` on placement parasitics with every base cell
+held (dont-touch), which sizes and buffers only new cells::
+
+    [INFO FLW-0143] ECO: setup -9.549 ns with placement parasitics before repair.
+    [INFO RSZ-0040] Inserted 26 buffers.
+    [INFO RSZ-0051] Resized 22 instances: 22 up, 0 up match, 0 down, 0 VT
+    [INFO FLW-0144] ECO: setup -0.135 ns with placement parasitics after repair.
+    [INFO FLW-0132] ECO: cells added: 841
+    [INFO FLW-0132] ECO: base cells moved: 0
+
+``repair_design`` was tried first and stopped on a base net whose loads are
+held (RSZ-3006), so only ``repair_timing`` runs. The compact cones made the
+routing harder: the detailed route of 1,121 nets went from 4,049
+violations to 0 in 2,450 s (trial 3: 397 s), and 104 gate pins broke the
+antenna rules (57 in trial 3). The detailed route after the first 104
+diodes was still at 6 violations after 30 minutes.
