@@ -622,3 +622,16 @@ Status
   on, as for release 1.3, and is on the pending list.
 * The patched RTL passes coverage and mutants in the ECO's configuration
   (``--only lock,design,bench,mutants,coverage`` in the trial clone).
+* Routed and extracted, the fourth trial was at -9.536 ns of setup at ss
+  with 1,399 slew and capacitance misses when the ECO stage's repair began.
+  The routes of the compact cones are much longer than placement estimated
+  (``u_reconstruct.result[8]`` drives 0.335 pF), so the repair on placement
+  parasitics held only before routing.
+* Not done: timing closure of the ECO database, the ECO's sign-off
+  (equivalence, gate simulation, timing, layout checks, the frozen
+  targets), our checks on it, and release 1.4's views and integration
+  figures. The frozen target of at most 1,000 added cells is at risk, with
+  841 cells from the logic stage and 120 diodes from the antenna stage.
+* The flow of ECO 1 rebuilds release 1.3 unchanged: run rel14a gave release
+  1.3's final database and GDS byte for byte, with SIGNOFF PASS (30 checks)
+  and every one of our checks passing.

@@ -126,3 +126,36 @@ routing harder: the detailed route of 1,121 nets went from 4,049
 violations to 0 in 2,450 s (trial 3: 397 s), and 104 gate pins broke the
 antenna rules (57 in trial 3). The detailed route after the first 104
 diodes was still at 6 violations after 30 minutes.
+
+The antenna stage took 3,120 s: 104, 12 and 4 gate pins in three rounds,
+120 diodes, each round's detailed route ending at 0 violations. The frozen
+flow's ECO stage then read the extracted parasitics::
+
+    eco round 0: setup -9.536 ns, hold 0.011 ns, 1399 slew and capacitance misses, 0 clock pins over 0.150 ns at tt
+    eco round 1: 883 nets touched, 830 wires removed
+
+The worst path again runs from the stage-44 register ``u_reconstruct.result``
+through the clip to ``out_data``. The routed nets are much longer than
+placement estimated: ``result[8]`` drives 0.335 pF, and an o21ai_0 in the
+register domain's decode 0.108 pF (5.7 ns of slew). The repair on placement
+parasitics therefore held only before routing. What remains to try is a
+placement that spreads the cones over free rows near their registers rather
+than at one point, and repair with the router's global-route parasitics
+before the detailed route. This trial's ECO stage was still running when
+this record was written, and the ECO has not reached its sign-off.
+
+Release 1.3 in the same flow
+---------------------------
+
+Run rel14a, a fresh clone of commit bb4ef11 brought to fcd055a (README only)
+after the first step, ran the steps of ``make signoff``. Its release 1.3
+final database and GDS equal those of run rel13c byte for byte, and the
+sign-off command gave::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chiayi_de: 30 passed; not applicable: lock, frozen, levels, faults
+    release 1.3 checks: every step passed
+
+Its ECO logic stage gave the figures of trial 4 exactly (-9.549 to -0.135
+ns, 841 cells added).

@@ -96,3 +96,5 @@ eco1_trial1,2026-12-24,8745c7b,eco1 logic,,,,,,,,"ECO 1 logic and routing in one
 eco1_trial2,2026-12-24,8745c7b,eco1 route,,,,,1378,,,"incremental global route in a fresh session rerouted 0 nets; detailed route through CS4, 1378 violations after 16 rounds, stopped"
 eco1_trial3,2026-12-24,8c02f2d,eco1 eco,-18.115,,0.007,6,0,,,"touched and blocked nets routed again: 0 violations; antennas 57 to 0 with 65 diodes by script (repair_antennas crashed); ECO stage round 0 at -18.115 ns and 694 slew misses from the spread clip, stopped"
 eco1_trial4,2026-12-24,bb4ef11,eco1 logic,-0.135,,,,,,,"clip beside the output register, weighted centroids, setup repair on placement parasitics with base cells held: -9.549 to -0.135 ns, 841 cells added; detailed route 0 violations after 2450 s"
+eco1_trial4_routed,2026-12-24,bb4ef11,eco1 eco,-9.536,,0.011,0,0,,,"routed and extracted: 1399 slew and capacitance misses at ECO stage round 0; antennas 104, 12, 4 to 0 with 120 diodes in 3120 s"
+rel14a,2026-12-24,bb4ef11,final,0.308,0.000,0.030,,0,505675,71141,"make signoff steps by hand, brought to fcd055a after the first; release 1.3 final database and GDS equal rel13c's; SIGNOFF PASS chiayi_de, 30 passed, rebuilt and record passing; our checks pass; ECO layout still running"

@@ -30,6 +30,14 @@ databases of runs rel13a and rel13b, from which the views were taken
 (runs/repeatability.rst). The IHP reference is synthesized only, so its check
 of the bench on a layout netlist stays on the pending list.
 
+Run rel14a, a clean clone of commit bb4ef11 (the ECO 1 flow, brought to
+fcd055a, which changes only this file, after the first step), ran the steps
+of the new `make signoff` one by one. Release 1.3 came out with the same final
+database and GDS as run rel13c, the sign-off command gave SIGNOFF PASS on
+`chiayi_de` with 30 checks passed (rebuilt 4 of 4, record 20 of 20), and
+every one of our checks passed. ECO 1 (release 1.4) is not closed; see
+Closed and open.
+
 ## Targets and results
 
 The RTL is frozen at commit 2c1e283. Layout figures come from run rel13c
@@ -121,13 +129,21 @@ Open:
   release 1.3. The tt figure rests on the SRAM's typical view. Setup at ss
   is +0.256 ns, less than the +0.511 ns of release 1.2, since the repeatable
   synthesis gives another netlist (63,181 cells against 62,782).
-* ECO 1, the programmable output range (Chiayi-DE ECO 1: programmable output
-  range). Its plan was reviewed (design review, E-1 to E-9), and its RTL,
-  model and bench change stands in `eco/output_range.patch`; the patched
-  bench passes on both kits (`make eco1-test`). The ECO on the routed
-  database of release 1.3, its sign-off (`signoff/chiayi_de_eco1.toml`),
-  the IHP gate simulation of the patched netlist and release 1.4 are not
-  done.
+* ECO 1, the programmable output range, and with it release 1.4, are not
+  done. The plan was reviewed (design review, E-1 to E-10), the RTL, model
+  and bench change stands in `eco/output_range.patch`, and the patched
+  bench passes on both kits (`make eco1-test`), as do coverage and mutants
+  on the patched RTL and the IHP reference's bench on its patched
+  synthesized netlist. The ECO's layout stages run from make, but their
+  result misses timing: in trial 4 the routed and extracted database was at
+  -9.536 ns of setup at ss and 1,399 slew and capacitance misses when the
+  ECO stage's repair began (runs eco1_trials). The range clip is about 20
+  gate levels of the smallest drive, and the routes of its compact cluster
+  beside the output register are far longer than placement estimated. The
+  ECO's sign-off has not been run, no release 1.4 views exist, and
+  `views/eco1/` is empty, so the ECO configuration's rebuilt check cannot
+  pass yet. Its frozen target of at most 1,000 added cells is at risk:
+  the logic stage adds 841 and the antenna stage 120 diodes.
 * A sof inside a frame leaves the last old row and rows 0 to 2 of the new
   frame unspecified when fewer than 16 clocks separate them (specification,
   Outside the supported geometry). The RTL is frozen and the case is outside
