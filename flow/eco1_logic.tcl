@@ -3,6 +3,8 @@ source flow/lib.tcl
 source flow/trees.tcl
 source flow/scan.tcl
 source flow/eco_patch.tcl
+# The frozen flow's ECO settings (repeaters)
+source flow/$design/eco.tcl
 source flow/$design/route.tcl
 set_thread_count $::env(NUM_THREADS)
 set start [clock seconds]
@@ -44,24 +46,34 @@ set_placement_padding -masters $tie_cell -left $conb_padding -right $conb_paddin
 detailed_placement
 check_placement -verbose
 
-# TIMING REPAIR ON PLACEMENT
+# REPAIR ON PLACEMENT
 # The patched synthesis maps the clip to gates of the smallest drive, about
-# 20 levels deep, and with placement parasitics it missed setup by 9.3 ns.
-# The new logic is therefore repaired here, before it is routed, with every
-# base cell held: repair may size new cells and buffer their nets, but no
-# base cell changes or moves. repair_design works on every net and stopped
-# on a base net whose loads are held (RSZ-3006), so only repair_timing runs,
-# which follows the failing paths; the ECO stage repairs slew afterwards.
+# 20 levels deep, and the new registers and their cones lie up to 1.7 mm
+# from their loads. With placement parasitics the new logic first missed
+# setup by 9.5 ns with 874 slew misses, and a trial that repaired setup only
+# routed at -9.5 ns with 1,399 slew and capacitance misses. The new logic is
+# therefore repaired here, before it is routed, with every base cell held
+# (dont-touch): repair may size new cells and buffer nets, but no base cell
+# changes or moves. Electrical repair comes first (eco_repair_design), then
+# setup, each with margins against the routed wires.
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 estimate_parasitics -placement
-utl::info FLW 143 [format "ECO: setup %.3f ns with placement parasitics before repair." [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+utl::info FLW 143 [format "ECO: setup %.3f ns, %d slew and %d capacitance misses with placement parasitics before repair." \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set repair [eco_repair_design [eco_base_cells] $eco_repair_slew_margin $eco_repair_cap_margin $eco_split_buffer eco1]
+set out [open $report_dir/held_nets.txt w]
+puts $out [join [lindex $repair 0] "\n"]
+close $out
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $eco_repair_setup_margin_ns -repair_tns 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-utl::info FLW 144 [format "ECO: setup %.3f ns with placement parasitics after repair." [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+utl::info FLW 144 [format "ECO: setup %.3f ns, %d slew and %d capacitance misses with placement parasitics after repair." \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 
 # CHANGES

@@ -731,6 +731,174 @@ proc eco_sweep {{names ""}} {
   return $removed
 }
 
+# A net with a new driver and a held load far from it (a scan link into a
+# base flop) is left to its driver: the new drivers of the nets that still
+# miss their slew or capacitance limit are sized up a step at a time
+proc eco_upsize_new_drivers {base} {
+  set block [ord::get_db_block]
+  set resized 0
+  set longest {}
+  for {set step 0} {$step < 3} {incr step} {
+    set file $::report_dir/eco1_repair_left.rpt
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $file
+    set in [open $file]
+    set drivers {}
+    foreach line [split [read $in] "\n"] {
+      if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {![llength $pin]} { error "ECO: no pin $name of the repair report" }
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      set driver [net_driver [sta::sta_to_db_net $net]]
+      if {$driver eq "NULL" || [dict exists $base [[$driver getInst] getName]]} continue
+      dict set drivers [[$driver getInst] getName] 1
+    }
+    close $in
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set master [[[$block findInst $name] getMaster] getName]
+      if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
+      set next ""
+      foreach cell [get_lib_cells */${family}_*] {
+        set candidate_name [get_name $cell]
+        if {![regexp "^${family}_(\[0-9\]+)\$" $candidate_name -> candidate] || $candidate <= $size} continue
+        if {[get_property $cell dont_use]} continue
+        if {$next eq "" || $candidate < [lindex $next 1]} { set next [list $candidate_name $candidate] }
+      }
+      if {$next eq ""} {
+        foreach iterm [[$block findInst $name] getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set longest [$iterm getNet] 1 }
+        }
+        continue
+      }
+      replace_cell $name [lindex $next 0]
+      incr changed
+    }
+    if {!$changed} break
+    incr resized $changed
+    estimate_parasitics -placement
+  }
+  # A driver of the largest size gets repeaters on its net's long wires, with
+  # the frozen flow's ECO settings
+  # Held loads on those nets are let go for that, since a repeater takes them
+  # over: they change their net, not their size or place.
+  if {[dict size $longest]} {
+    set released {}
+    foreach net [dict keys $longest] {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0; lappend released $inst }
+      }
+    }
+    incr resized [repeat_wires [dict keys $longest] $::eco_repeater $::eco_repeater_reach_um $::eco_repeater_group_um $::eco_repeater_gap_um]
+    foreach inst $released { $inst setDoNotTouch 1 }
+    estimate_parasitics -placement
+  }
+  return $resized
+}
+
+# ELECTRICAL REPAIR OF THE NEW LOGIC
+# repair_design runs with every base cell held (dont-touch), so that no base
+# cell changes size or place. It stops on the first net where it would put a
+# buffer before a held load (RSZ-3006: a base flop's scan input, say). Such a
+# net is held too and repair starts again. Then each held net with loads on
+# new cells gets a buffer of its own beside its driver, which takes those
+# loads, so that the long wire into the new logic hangs on a new cell, and
+# repair runs once more. Returns the held nets and the buffers added for
+# them.
+proc eco_repair_design {base slew_margin cap_margin buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set held {}
+  set isolated {}
+  # Nets with no new cell on them are held as well: on placement estimates
+  # repair found misses on untouched base nets that routed within their
+  # limits, and began to buffer them
+  set fixed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set new 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $base [[$iterm getInst] getName]]} { set new 1; break }
+    }
+    if {!$new} {
+      $net setDoNotTouch 1
+      lappend fixed $net
+    }
+  }
+  utl::info FLW 146 "ECO electrical repair: [llength $fixed] nets without a new cell held."
+  foreach pass {1 2} {
+    set done 0
+    for {set attempt 0} {$attempt < 300} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} message]
+      set log [utl::teeStringEnd]
+      if {!$failed} { set done 1; break }
+      if {[regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $log -> name]} {
+        set net [$block findNet $name]
+      } elseif {[regexp {RSZ-3017\] insertBufferBeforeLoad: Failed to insert buffer before load for load pin '([^']+)/([^/']+)'} $log -> inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} { error "ECO: repair_design stopped on pin $inst_name/$pin_name, which is missing" }
+        set net [[$inst findITerm $pin_name] getNet]
+        set name [$net getName]
+      } else {
+        error "ECO: repair_design stopped: $message"
+      }
+      if {$net eq "NULL"} { error "ECO: repair_design stopped on net $name, which is missing" }
+      if {[$net isDoNotTouch]} { error "ECO: repair_design stopped again on held net $name" }
+      $net setDoNotTouch 1
+      lappend held $net
+      estimate_parasitics -placement
+    }
+    if {!$done} { error "ECO: repair_design still stopping after $attempt held nets" }
+    if {$pass == 2} break
+    foreach net $held {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $base [[$iterm getInst] getName]]} { lappend loads $iterm }
+      }
+      if {![llength $loads]} continue
+      set name ${prefix}_split_[llength $isolated]
+      $net setDoNotTouch 0
+      set buffer [eco_cell $name $buffer_cell]
+      set split [odb::dbNet_create $block ${name}_net]
+      $split setSigType [$net getSigType]
+      eco_pin $buffer A $net
+      eco_pin $buffer X $split
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $split
+      }
+      lassign [iterm_xy $driver] x y
+      lassign [outside_macros $x $y [expr {int(2.0 * [$block getDbUnitsPerMicron])}]] x y
+      $buffer setLocation [expr {int($x - [[$buffer getMaster] getWidth] / 2)}] [expr {int($y - [[$buffer getMaster] getHeight] / 2)}]
+      $buffer setPlacementStatus PLACED
+      $net setDoNotTouch 1
+      lappend isolated $name
+    }
+    # repair_design, run again in the same session, passed over the nets of
+    # these buffers (a fresh session found 94 slew misses on them), so each
+    # is repaired by name
+    detailed_placement
+    estimate_parasitics -placement
+    array set keys {}
+    set max_wire_length [rsz::check_max_wire_length [rsz::parse_max_wire_length keys] false]
+    foreach name $isolated {
+      set split [[[$block findInst $name] findITerm X] getNet]
+      if {[catch {rsz::repair_net_cmd [sta::find_net [$split getName]] $max_wire_length $slew_margin $cap_margin} message]} {
+        utl::warn FLW 147 "ECO electrical repair of [$split getName] stopped: $message"
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  foreach net [concat $held $fixed] { $net setDoNotTouch 0 }
+  set resized [eco_upsize_new_drivers $base]
+  utl::info FLW 145 "ECO electrical repair: [llength $held] nets held, [llength $isolated] buffers for their new loads, $resized new drivers sized up."
+  return [list [lmap net $held { $net getName }] $isolated]
+}
+
 # SNAPSHOT
 
 # Master, location, orientation, status and signal nets of every instance

@@ -10,8 +10,14 @@ set eco_leaf_count 12
 set eco_leaf_span_um 60
 
 # REPAIR ON PLACEMENT
-# The setup margin of the flow's repair after the clock tree
-set eco_repair_setup_margin_ns 0.05
+# Margins against the routed wires: in trial 4 the longest nets of the new
+# logic routed 1.2 to 1.4 times their half-perimeter. The setup margin is a
+# judgement for that, not a measured figure.
+set eco_repair_slew_margin 20
+set eco_repair_cap_margin 20
+set eco_repair_setup_margin_ns 0.3
+# Buffer for the new loads of a net whose held loads stop repair
+set eco_split_buffer sky130_fd_sc_hd__buf_4
 
 # BASE PLACEMENT
 # The frozen flow's repair and fill stages run on the ECO's database. Every
