@@ -358,7 +358,13 @@ The ECO runs in ``build/eco1`` in these stages, each saving a database:
    runs it, removes the base gates that are left without a load, places
    each new cell at the centre of its nets, gives the new flops their leaf
    copies, stitches them into the chains, and legalizes with every base
-   cell locked. It lists the touched nets.
+   cell locked. It then repairs the new logic on placement parasitics with
+   every base cell and every net without a new cell held: slew and
+   capacitance first (a net that stops the repair on a held load gets a
+   buffer for its new loads beside its driver), then setup. It lists the
+   touched nets. New cells keep two free sites on each side at every
+   legalization of the ECO, since packed at their targets they left the
+   detailed router with over a thousand met1 shorts.
 2. ``route_wires`` (``flow/eco1_route.tcl``) removes the wires of the
    touched nets and of the nets whose old li1 or met1 wires lie on a new
    cell (``eco/blocked_nets.py``), and routes the nets without wires

@@ -144,6 +144,53 @@ than at one point, and repair with the router's global-route parasitics
 before the detailed route. This trial's ECO stage was still running when
 this record was written, and the ECO has not reached its sign-off.
 
+Trial 5: electrical repair before routing
+-----------------------------------------
+
+The placement of trial 4 already showed the misses that routing gave: read
+back with placement parasitics, its logic stage left 874 slew and 66
+capacitance misses, with slews up to 8.3 ns on new nets of up to 1.7 mm
+(the new registers of the register port and the line copies to the clip
+at the east end). Its repair had run ``repair_timing`` only.
+``repair_design`` with every base cell held stopped on the first net where
+a buffer had to go before a held load (RSZ-3006, RSZ-3017). Trials on the
+saved database of trial 4 gave the repair that the logic stage now runs
+(``eco_repair_design`` in ``flow/eco_patch.tcl``):
+
+* every net without a new cell is held as well: without that, repair
+  began to buffer untouched base nets that miss only on placement
+  estimates;
+* a net that stops repair is held, and its new loads get a buffer of their
+  own beside its driver (18 nets: base registers and the reset and scan
+  enable nets that the new logic joins);
+* ``repair_design`` in the same session passed over those buffers' nets (a
+  fresh session found 94 slew misses on them), so each is repaired by
+  name;
+* a new driver of a net that still misses is sized up, and one of the
+  largest size gets repeaters (one scan link, six buf_8).
+
+On the database of trial 4 that took the misses to none and setup to
++0.364 ns with placement parasitics. The logic stage of trial 5 (commit
+933e8b6, a 20% slew and capacitance margin and a 0.3 ns setup margin)::
+
+    [INFO FLW-0143] ECO: setup -9.549 ns, 970 slew and 78 capacitance misses with placement parasitics before repair.
+    [INFO FLW-0144] ECO: setup 0.277 ns, 0 slew and 0 capacitance misses with placement parasitics after repair.
+    [INFO FLW-0132] ECO: cells added: 1289
+    [INFO FLW-0132] ECO: base cells moved: 0
+
+The repair costs 448 cells over trial 4, so the target of at most 1,000
+cells added, set before the ECO from the patched synthesis, is missed
+whatever the routing gives. The detailed route did not converge::
+
+    [INFO FLW-0137] ECO: 1821 touched and blocked nets, wires of 522 removed.
+    [INFO DRT-0199]   Number of violations = 1246.     (after 64 rounds)
+
+974 shorts and 272 spacing misses, 616 of them on met1, 631 in 100 by 100
+um at the clip beside ``out_data`` (x 3,100 to 3,200 um, y 800 to 900 um),
+where about 490 new cells stand packed at their targets. The trial was
+stopped there. Fix: new cells keep two free sites on each side at every
+legalization of the ECO (``flow/chiayi_de_eco1/setup.tcl``).
+
 Release 1.3 in the same flow
 ---------------------------
 

@@ -36,6 +36,14 @@ proc eco_base_cells {} {
   return $::eco_base
 }
 
+# New cells keep this many sites free on each side. Packed at their targets
+# beside the output register, the clip's cones and their repair buffers
+# left the detailed router at 1,246 shorts and spacing misses in met1 pin
+# access after 64 rounds (trial 5), 631 of them in 100 by 100 um at the
+# clip; trial 4, with about as many new cells there, took 2,450 s to reach
+# none.
+set eco_new_cell_padding 2
+
 if {[info commands ::eco_free_detailed_placement] eq ""} {
   rename ::detailed_placement ::eco_free_detailed_placement
 }
@@ -44,6 +52,7 @@ proc ::detailed_placement {args} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    if {![dict exists $base $name]} { dpl::set_padding_inst $inst $::eco_new_cell_padding $::eco_new_cell_padding }
     if {![dict exists $base $name] || [dict get $base $name] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
