@@ -7,6 +7,8 @@ set_thread_count $::env(NUM_THREADS)
 set start [clock seconds]
 load_stage route_wires $repair_corners
 set block [ord::get_db_block]
+# make writes this stage's output here (route_round reads it)
+set ::eco_stage_log $build_dir/route_detail.log
 
 # Violations as net and gate pin, read from the checker's report
 proc antenna_violations {file} {

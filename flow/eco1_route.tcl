@@ -7,6 +7,8 @@ set_thread_count $::env(NUM_THREADS)
 set start [clock seconds]
 load_stage logic $repair_corners
 set block [ord::get_db_block]
+# make writes this stage's output here (route_round reads it)
+set ::eco_stage_log $build_dir/route_wires.log
 
 # GLOBAL ROUTE
 # In a fresh session the global router has no routes to start from, so an

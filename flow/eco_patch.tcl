@@ -636,6 +636,11 @@ proc eco_stitch {chain_file synchronizer_file report} {
 # access point among that net's old wires, and the router stops (DRT-1231, on
 # a reset pin of the regression in the first trial). The wires of the pin's
 # net are then removed and the route is run again, as in the ECO stage.
+# In trial 6 the router also stopped after an antenna round's route with a
+# net whose pin it had not reached (DRT-0206). The router names that net
+# only on standard output, which make writes to the stage's log
+# (::eco_stage_log): its wire is removed too, and the global router routes
+# it again before the next try.
 proc route_round {args} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
@@ -644,18 +649,36 @@ proc route_round {args} {
     set log [utl::teeStringEnd]
     if {!$failed} return
     set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] { set pin }]
-    if {![llength $pins] || $attempt == 4} { error "detailed route: $message" }
-    set removed 0
+    set nets {}
     foreach pin $pins {
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
       if {$inst eq "NULL"} { error "detailed route: no instance for pin $pin" }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      lappend nets [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    }
+    set broken {}
+    if {[string match *DRT-0206* $message] && [info exists ::eco_stage_log] && [file exists $::eco_stage_log]} {
+      set in [open $::eco_stage_log]
+      foreach {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} [read $in]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "detailed route: no net $name" }
+        lappend broken $net
+      }
+      close $in
+    }
+    if {(![llength $pins] && ![llength $broken]) || $attempt == 4} { error "detailed route: $message" }
+    set removed 0
+    foreach net [lsort -unique [concat $nets $broken]] {
       if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       incr removed
     }
-    utl::warn FLW 139 "Detailed route stopped on [llength $pins] pins without access points, $removed wires removed, attempt [expr {$attempt + 1}]."
+    if {[llength $broken]} {
+      utl::warn FLW 148 "Detailed route stopped on [llength [lsort -unique $broken]] nets with a pin not reached, $removed wires removed, attempt [expr {$attempt + 1}]."
+      global_route -allow_congestion
+    } else {
+      utl::warn FLW 139 "Detailed route stopped on [llength $pins] pins without access points, $removed wires removed, attempt [expr {$attempt + 1}]."
+    }
   }
 }
 
