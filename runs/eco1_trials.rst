@@ -191,6 +191,30 @@ where about 490 new cells stand packed at their targets. The trial was
 stopped there. Fix: new cells keep two free sites on each side at every
 legalization of the ECO (``flow/chiayi_de_eco1/setup.tcl``).
 
+Trial 6: free sites beside new cells
+------------------------------------
+
+With two free sites on each side of every new cell, and the detailed
+route run again when it stops on a net whose pin it did not reach
+(DRT-0206), the layout stages ran through. The logic stage reported
+0.017 ns of setup slack and 5 slew and no capacitance misses on
+placement parasitics after repair (FLW-0144), 1,327 cells added and no
+base cell moved (FLW-0132). 1,852 touched and blocked nets were
+rerouted (FLW-0137); the detailed route ended with 0 violations in
+441 s (DRT-0199). The antenna stage found 81 gate pins in its first
+round, then 9, 1, 1 and 0, and inserted 92 diodes in 942 s (FLW-0141).
+The ECO stage's round 0 reported -5.252 ns setup, -0.075 ns hold and
+290 slew and capacitance misses.
+
+The route converged, but the extracted slack was 5.3 ns short of the
+placement figure. The worst nets ran round CS4, the coefficient store's
+macro in the spine (x 2,170 to 2,853 um, y 605 to 1,022 um): a new net of
+415 um half-perimeter routed 2,253 um, and a base net that had lost its
+wire because a new cell stood on it (``net11329``, 340 um) routed 2,163
+um. The channel between CS4 and the north row of macros was full in the
+global route. The machine was restarted during the ECO stage's first
+round, so its result is unknown.
+
 Release 1.3 in the same flow
 ---------------------------
 
