@@ -32,10 +32,8 @@ proc antenna_violations {file} {
 # violating gate therefore gets a diode from here, placed beside it, and its
 # net is routed again. A gate that still violates gets another one.
 set route_args [list -output_drc $report_dir/route_detail.drc.rpt -verbose 1]
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# Routed wires already count against the tracks, as in the route stage
+set_global_routing_layer_adjustment met1-met4 0
 close_macro_pin_rows $macro_track_pitch
 set diodes 0
 set antenna_round 0

@@ -43,12 +43,18 @@ utl::info FLW 137 "ECO: [llength $names] touched and blocked nets, wires of $rer
 # The rows along the macro edges are closed as in the flow's global route,
 # which leaves a few gcells at a pin over capacity (17 in the first trial),
 # so congestion is allowed and the detailed router settles it.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+#
+# No layer is derated. The router already counts the routed wires of the
+# other nets against each gcell's tracks, and the flow's derating on top of
+# them made the channels round CS4 look full: the rerouted nets came out
+# 1.67 times their half-perimeter, with 26 gcells over, and -3.86 ns of setup
+# on global-route parasitics, against 1.29 times, none over and +0.59 ns
+# without it (runs eco1_trials, trial 7).
+set_global_routing_layer_adjustment met1-met4 0
 close_macro_pin_rows $macro_track_pitch
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_global.congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+utl::info FLW 149 [format "ECO: setup %.3f ns with global-route parasitics." [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # DETAILED ROUTE
 set route_args [list -output_drc $report_dir/route_detail.drc.rpt -verbose 1]

@@ -215,6 +215,37 @@ um. The channel between CS4 and the north row of macros was full in the
 global route. The machine was restarted during the ECO stage's first
 round, so its result is unknown.
 
+Trial 7: layer derating at the ECO's global route
+-------------------------------------------------
+
+The ECO's route and antenna stages set the flow's layer derating (met1
+0.45, met2 0.35, met3 and met4 0.10) before their global route. The flow
+sets it on an empty layout, to keep room for the wires to come. In the ECO
+the global router also counts every routed wire of the other nets against
+the tracks of its gcells, so the base routing was counted twice. The
+logic stage of commit e9e28f3 (the same as trial 6's: -9.616 ns and 1,048
+slew and 80 capacitance misses before repair, +0.017 ns and 5 slew misses
+after it, 1,327 cells added) was routed globally three times, with the
+same 1,852 nets and only the derating changed, and read with global-route
+parasitics:
+
+=========================  ==========  ========  ==========  ===========  =========
+Derating met1 to met4      Overflow    Wire      Route over  Nets over    Setup
+                           (gcells)    (um)      half-per.   twice HPWL   (ns)
+=========================  ==========  ========  ==========  ===========  =========
+0.45, 0.35, 0.10, 0.10     26          470,628   1.67        300          -3.861
+0.20, 0.10, 0, 0           0           390,277   1.37        120          +0.356
+none                       0           368,673   1.29        84           +0.590
+=========================  ==========  ========  ==========  ===========  =========
+
+The ratio is the summed route length over the summed half-perimeter of the
+1,346 nets longer than 50 um. With the derating, a new net of 55 um
+half-perimeter (``eco1_net_490``) routed 676 um. Without it the longest
+ratios are buffer-tree nets of the scan enable and reset at about 4 times
+100 um. Fix: the ECO's route and antenna stages set no derating, and the
+route stage reports its setup slack with global-route parasitics
+(FLW-0149).
+
 Release 1.3 in the same flow
 ---------------------------
 

@@ -100,3 +100,5 @@ eco1_trial4_routed,2026-12-24,bb4ef11,eco1 eco,-9.536,,0.011,0,0,,,"routed and e
 rel14a,2026-12-24,bb4ef11,final,0.308,0.000,0.030,,0,505675,71141,"make signoff steps by hand, brought to fcd055a after the first; release 1.3 final database and GDS equal rel13c's; SIGNOFF PASS chiayi_de, 30 passed, rebuilt and record passing; our checks pass; ECO layout still running"
 eco1_trial5,2026-12-24,933e8b6,eco1 route,,,,,1246,,,"electrical repair on placement parasitics with base held: -9.549 ns and 1048 misses to +0.277 ns and none, 1289 cells added; detailed route 1246 violations after 64 rounds, 631 at the packed clip, stopped"
 eco1_trial6,2026-12-24,be3327f,eco1 eco,-5.252,,-0.075,26,0,,,"two free sites beside new cells: logic stage +0.017 ns, 1327 cells added; route 0 violations in 441 s; antennas 81 to 0 with 92 diodes; ECO stage round 0 at -5.252 ns and 290 slew and capacitance misses from nets detoured round CS4; stopped by a machine restart"
+eco1_trial7_derate,2026-12-25,e9e28f3,eco1 global route,-3.861,,,26,,,,"logic stage as trial 6; global route of the 1852 nets with the flow's layer derating: 470628 um, 1.67 times half-perimeter, setup on global-route parasitics"
+eco1_trial7_none,2026-12-25,e9e28f3,eco1 global route,0.590,,,0,,,,"same without layer derating: 368673 um, 1.29 times half-perimeter (0.20 and 0.10 on met1 and met2: +0.356 ns, 1.37 times)"
