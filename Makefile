@@ -280,12 +280,16 @@ eco1: $(ECO1)/final.odb
 eco1-gds: $(ECO1)/final.gds
 eco1-views: $(ECO1_HANDOFF)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_HANDOFF)/$(DESIGN)_$(corner).lib)
 
+# The ECO's new cells marked on its final layout
+eco1-picture: $(ECO1)/final.odb
+	PICTURE_ODB=$(ECO1)/final.odb PICTURE_BASE=$(ECO1)/base_cells.txt PICTURE_PNG=runs/layout_eco1.png openroad -python -exit scripts/layout_picture.py
+
 # Release 1.4's views, committed apart from release 1.3's
 eco1-release-views: eco1-views
 	mkdir -p views/eco1
 	cp $(addprefix $(ECO1_HANDOFF)/,$(RELEASE_VIEWS)) views/eco1/
 
-.PHONY: eco1-src eco1-test eco1-ihp eco1-synth eco1 eco1-gds eco1-views eco1-release-views
+.PHONY: eco1-src eco1-test eco1-ihp eco1-synth eco1 eco1-gds eco1-views eco1-picture eco1-release-views
 
 # CHECKS
 # The test command: model tests, then the sign-off command's function checks

@@ -246,6 +246,23 @@ ratios are buffer-tree nets of the scan enable and reset at about 4 times
 route stage reports its setup slack with global-route parasitics
 (FLW-0149).
 
+The shorter routes cost detailed-routing time, since they run through the
+full channels that the derated route had avoided. Detailed routes of the
+same logic stage, in the release run's clone (8 threads) and beside it (6
+threads):
+
+=========================  =====================================  ===========
+Derating met1 to met4      Violations by iteration                Result
+=========================  =====================================  ===========
+0.45, 0.35, 0.10, 0.10     586, 380, 6, 0                         0 in 477 s
+0.20, 0.10, 0, 0           6,075, 1,837, 7,905, then 1,921 at 18  stopped
+none                       7,995, 3,210, 289 at 16, 1,547 at 17   0 in 80 min
+=========================  =====================================  ===========
+
+Most iterations of the route without derating used one thread's worth of
+CPU, so its violations stood in a few clusters. It reached 0 at iteration
+28, and the route stage took 4,959 s.
+
 Release 1.3 in the same flow
 ---------------------------
 
