@@ -244,9 +244,12 @@ $(ECO1)/views.inputs: INPUTS = $(ECO1_LIB) $(VIEWS_INPUTS)
 $(ECO1)/view_liberty.inputs: INPUTS = $(ECO1_LIB) $(VIEW_LIBERTY_INPUTS)
 $(ECO1)/gds.inputs: INPUTS = $(GDS_INPUTS)
 
+# The copy is made afresh whenever a source file changes, so the netlist is
+# copied only when it differs, and a layout stage reruns only when its
+# content does.
 $(ECO1)/synth.v: $(ECO1_SRC)/patched
 	$(MAKE) -C $(ECO1_SRC) synth NUM_THREADS=$(NUM_THREADS)
-	cp $(ECO1_SRC)/build/chiayi_de/synth.v $(ECO1_SRC)/build/chiayi_de/synchronizers.txt $(ECO1)/
+	for file in synth.v synchronizers.txt; do cmp -s $(ECO1_SRC)/build/chiayi_de/$$file $(ECO1)/$$file || cp $(ECO1_SRC)/build/chiayi_de/$$file $(ECO1)/; done
 
 $(ECO1)/logic.odb: $(BUILD)/final.odb $(ECO1)/synth.v $(ECO1)/logic.inputs
 	$(ECO1_FLOW) $(OPENROAD) flow/eco1_logic.tcl > $(ECO1)/logic.log 2>&1 || { tail -20 $(ECO1)/logic.log; exit 1; }
