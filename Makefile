@@ -238,7 +238,7 @@ ECO1_MODEL_DIR := $(ECO1)/model
 $(ECO1)/logic.inputs: INPUTS = $(ECO1_LIB) flow/eco1_logic.tcl flow/eco_patch.tcl eco/patch_netlist.py eco/netlist.py eco/output_range.registers
 $(ECO1)/route_wires.inputs: INPUTS = $(ECO1_LIB) flow/eco1_route.tcl flow/eco_patch.tcl eco/blocked_nets.py flow/chiayi_de/route.tcl
 $(ECO1)/route_detail.inputs: INPUTS = $(ECO1_LIB) flow/eco1_antenna.tcl flow/eco_patch.tcl flow/chiayi_de/route.tcl
-$(ECO1)/eco.inputs: INPUTS = $(ECO1_LIB) flow/eco.tcl flow/extract.tcl flow/chiayi_de/route.tcl flow/chiayi_de/eco.tcl
+$(ECO1)/eco.inputs: INPUTS = $(ECO1_LIB) flow/chiayi_de_eco1/eco_stage.tcl flow/eco_patch.tcl flow/eco.tcl flow/extract.tcl flow/chiayi_de/route.tcl flow/chiayi_de/eco.tcl
 $(ECO1)/final.inputs: INPUTS = $(ECO1_LIB) flow/final.tcl flow/chiayi_de/route.tcl
 $(ECO1)/views.inputs: INPUTS = $(ECO1_LIB) $(VIEWS_INPUTS)
 $(ECO1)/view_liberty.inputs: INPUTS = $(ECO1_LIB) $(VIEW_LIBERTY_INPUTS)
@@ -261,7 +261,7 @@ $(ECO1)/route_detail.odb: $(ECO1)/route_wires.odb $(ECO1)/route_detail.inputs
 	$(ECO1_FLOW) $(OPENROAD) flow/eco1_antenna.tcl > $(ECO1)/route_detail.log 2>&1 || { tail -20 $(ECO1)/route_detail.log; exit 1; }
 
 $(ECO1)/eco.odb: $(ECO1)/route_detail.odb $(ECO1)/eco.inputs
-	$(ECO1_FLOW) $(OPENROAD) flow/eco.tcl > $(ECO1)/eco.log 2>&1 || { tail -20 $(ECO1)/eco.log; exit 1; }
+	FLOW_SETUP=flow/chiayi_de_eco1/eco_stage.tcl $(OPENROAD) flow/eco.tcl > $(ECO1)/eco.log 2>&1 || { tail -20 $(ECO1)/eco.log; exit 1; }
 
 $(ECO1)/final.odb: $(ECO1)/eco.odb $(ECO1)/final.inputs
 	$(ECO1_FLOW) $(OPENROAD) flow/final.tcl > $(ECO1)/final.log 2>&1 || { tail -20 $(ECO1)/final.log; exit 1; }

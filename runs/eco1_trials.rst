@@ -263,6 +263,34 @@ Most iterations of the route without derating used one thread's worth of
 CPU, so its violations stood in a few clusters. It reached 0 at iteration
 28, and the route stage took 4,959 s.
 
+Trial 8: a side-area antenna miss
+---------------------------------
+
+On the route without derating the antenna stage found 42 gate pins in its
+first round, then 2, 1, 1 and 1. The same pin was open in rounds 2 to 5,
+and the stage was stopped in its fifth and last round, with 47 diodes
+after 33 minutes::
+
+    Net: eco1_input_cfg_wdata_20_net   Pin: eco1_cell_316/A0 (sky130_fd_sc_hd__mux2_1)
+      Partial area ratio: 6092.32
+      Required ratio: 3304.16 (Side area) (VIOLATED)
+      ...
+      Partial area ratio: 6121.52
+      Required ratio: 3651.92 (Side area) (VIOLATED)
+
+A met3 wire of the register port's write data runs to a mux of the new
+range register, and each diode raised the bound by 174, so the gate
+needed about 17 diodes, and got one a round. The frozen ECO stage would
+then have called ``repair_antennas`` on it, which crashed on this database
+in trial 3. Fix: a gate that still
+violates gets as many diodes as the rise of its bound per diode in the
+last round says it needs, and one more (at most 32).
+
+The copy of the patched sources is made afresh whenever any source file
+changes, and the netlist copied from its synthesis then got a new date, so
+that a change of the antenna script would have rerun the logic and route
+stages too. The netlist is now copied only when it differs.
+
 Release 1.3 in the same flow
 ---------------------------
 

@@ -1,0 +1,82 @@
+# The frozen flow's ECO stage runs on the ECO's database with this setup.
+# repair_antennas crashed there (in setDiodeLoc, on dbInst getBBox) as it did
+# in the ECO's antenna stage, when the stage's first round of repair left 38
+# gate pins over the antenna rules. Each violating gate therefore gets diodes
+# beside it, as in the antenna stage, and its net is routed again.
+source flow/chiayi_de_eco1/setup.tcl
+source flow/eco_patch.tcl
+
+# Violations as net and gate pin, with the worst ratio and its bound
+proc eco_antenna_violations {file} {
+  check_antennas -report_file $file
+  set in [open $file]
+  set found {}
+  set net ""
+  set pin ""
+  set ratio 0
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+    if {![regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required]} continue
+    set key [list $net $pin]
+    if {[dict exists $found $key] && [lindex [dict get $found $key] 0] - [lindex [dict get $found $key] 1] >= $ratio - $required} continue
+    dict set found $key [list $ratio $required]
+  }
+  close $in
+  return $found
+}
+
+# A gate that still violates gets as many more diodes as the rise of its
+# bound per diode in the last call says it needs, and one more
+set eco_diode_history {}
+set eco_diodes_per_gate 32
+proc eco_antenna_diode_count {violation ratio required} {
+  set count 1
+  if {[dict exists $::eco_diode_history $violation]} {
+    lassign [dict get $::eco_diode_history $violation] last_required last_count
+    set gain [expr {($required - $last_required) / $last_count}]
+    if {$gain > 0} {
+      set count [expr {int(ceil(($ratio - $required) / $gain)) + 1}]
+    } else {
+      set count [expr {2 * $last_count}]
+    }
+  }
+  set count [expr {min($count, $::eco_diodes_per_gate)}]
+  dict set ::eco_diode_history $violation [list $required $count]
+  return $count
+}
+
+# DIODES IN PLACE OF REPAIR_ANTENNAS
+# The stage routes the nets again after each call.
+set eco_antenna_calls 0
+set eco_stage_diodes 0
+if {[info commands ::eco_free_repair_antennas] eq ""} {
+  rename ::repair_antennas ::eco_free_repair_antennas
+}
+proc ::repair_antennas {args} {
+  incr ::eco_antenna_calls
+  set violations [eco_antenna_violations $::report_dir/eco.antenna_$::eco_antenna_calls.rpt]
+  set nets {}
+  dict for {violation figures} $violations {
+    lassign $violation net_name pin_name
+    set slash [string last / $pin_name]
+    set gate [eco_inst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set count [eco_antenna_diode_count $violation {*}$figures]
+    for {set diode_index 0} {$diode_index < $count} {incr diode_index} {
+      incr ::eco_stage_diodes
+      set diode [eco_cell eco1_eco_diode_$::eco_stage_diodes $::antenna_diode]
+      eco_pin $diode DIODE [eco_net $net_name]
+      $diode setLocation {*}[$gate getLocation]
+      $diode setPlacementStatus PLACED
+    }
+    lappend nets [eco_net $net_name]
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::info FLW 150 "ECO stage antennas: [dict size $violations] gate pins on [llength [lsort -unique $nets]] nets, $::eco_stage_diodes diodes in all."
+  global_route -allow_congestion
+}
