@@ -291,6 +291,45 @@ changes, and the netlist copied from its synthesis then got a new date, so
 that a change of the antenna script would have rerun the logic and route
 stages too. The netlist is now copied only when it differs.
 
+Trial 9: antennas in the frozen ECO stage
+-----------------------------------------
+
+The derated route of trial 6, run again beside the release run on the
+same logic stage, gave the same figures at the ECO stage's round 0
+(-5.252 ns, 290 misses). Its round 1 resized 70 drivers, added 17
+repeaters and rerouted 542 nets, which left 38 gate pins over the antenna
+rules, and the frozen stage's ``repair_antennas`` crashed as in trial 3::
+
+    [INFO ANT-0001] Found 38 pin violations.
+    [INFO GRT-0012] Found 96 antenna violations.
+    Signal 11 received
+     2# odb::dbInst::getBBox()
+     3# grt::RepairAntennas::setDiodeLoc(...)
+
+Fix: the frozen ECO stage runs under a setup of its own
+(``flow/chiayi_de_eco1/eco_stage.tcl``), which puts the diode placement
+of the ECO's antenna stage in place of ``repair_antennas``. The stage
+script itself is unchanged, so release 1.3 still builds as before. With
+it, the same trial placed 38 diodes (FLW-0150), and the route after them
+stopped on a net whose pin it had not reached::
+
+    Error: checkConnectivity break, net eco1_net_5
+    [ERROR DRT-0206] checkConnectivity error.
+
+The ECO's own stages already route such a net again, and the setup now
+does the same for the ECO stage.
+
+Meanwhile the release run's ECO stage, on the route without derating,
+started at -0.919 ns of setup, +0.013 ns of hold and 112 slew and
+capacitance misses (round 0). Its first round rerouted 205 nets, and the
+detailed route went from 4,842 violations to 1,942 in six iterations of up
+to five minutes, with 1,067 met1 shorts. Base release 1.3's ECO stage
+removes 20 wires and starts at 112 violations. In a fresh session the
+incremental global route reroutes nothing (trial 2), so these nets had no
+guides. Fix: the setup turns the stage's incremental global route into a
+global route of the nets without wires, as in the ECO's route stage. The
+stage was stopped and run again with the three changes.
+
 Release 1.3 in the same flow
 ---------------------------
 

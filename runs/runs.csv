@@ -102,3 +102,5 @@ eco1_trial5,2026-12-24,933e8b6,eco1 route,,,,,1246,,,"electrical repair on place
 eco1_trial6,2026-12-24,be3327f,eco1 eco,-5.252,,-0.075,26,0,,,"two free sites beside new cells: logic stage +0.017 ns, 1327 cells added; route 0 violations in 441 s; antennas 81 to 0 with 92 diodes; ECO stage round 0 at -5.252 ns and 290 slew and capacitance misses from nets detoured round CS4; stopped by a machine restart"
 eco1_trial7_derate,2026-12-25,e9e28f3,eco1 global route,-3.861,,,26,,,,"logic stage as trial 6; global route of the 1852 nets with the flow's layer derating: 470628 um, 1.67 times half-perimeter, setup on global-route parasitics"
 eco1_trial7_none,2026-12-25,e9e28f3,eco1 global route,0.590,,,0,,,,"same without layer derating: 368673 um, 1.29 times half-perimeter (0.20 and 0.10 on met1 and met2: +0.356 ns, 1.37 times)"
+eco1_trial8_antenna,2026-12-25,188764e,eco1 route_detail,,,,,0,,,"no derating: route 0 violations at iteration 28 in 4959 s; antenna stage one diode a round left a met3 side-area miss (6121 against 3304) open in rounds 2 to 5, stopped; with the diodes its bound needs: 42, 2, 1 to 0 pins, 63 diodes, 1851 s"
+eco1_trial8_derated,2026-12-25,e9e28f3,eco1 eco,-5.252,,-0.075,26,,,,"the derated route of trial 6 beside the release run: same round 0; round 1 rerouted 542 nets, 38 gate pins over the antenna rules, repair_antennas crashed (setDiodeLoc, dbInst getBBox)"

@@ -1,5 +1,5 @@
 # The frozen flow's ECO stage runs on the ECO's database with this setup.
-# repair_antennas crashed there (in setDiodeLoc, on dbInst getBBox) as it did
+# Three of its commands are replaced. repair_antennas crashed there (in setDiodeLoc, on dbInst getBBox) as it did
 # in the ECO's antenna stage, when the stage's first round of repair left 38
 # gate pins over the antenna rules. Each violating gate therefore gets diodes
 # beside it, as in the antenna stage, and its net is routed again.
@@ -79,4 +79,51 @@ proc ::repair_antennas {args} {
   }
   utl::info FLW 150 "ECO stage antennas: [dict size $violations] gate pins on [llength [lsort -unique $nets]] nets, $::eco_stage_diodes diodes in all."
   global_route -allow_congestion
+}
+
+# GLOBAL ROUTE OF THE REPAIRED NETS
+# In a fresh session the incremental global route has no routes to start
+# from and reroutes nothing (ECO 1 trial 2), so the detailed router took the
+# nets of the stage's first round off any guide, through the full channels
+# beside CS4: 4,842 violations after its first iteration and 1,942 after
+# its sixth. The stage's incremental route is therefore a global route of
+# the nets without wires, as in the ECO's route stage.
+if {[info commands ::eco_free_global_route] eq ""} {
+  rename ::global_route ::eco_free_global_route
+}
+proc ::global_route {args} {
+  if {"-start_incremental" in $args} return
+  if {"-end_incremental" in $args} { set args [list -allow_congestion] }
+  uplevel 1 [list ::eco_free_global_route {*}$args]
+}
+
+# DETAILED ROUTE
+# After the diodes of the first round the router stopped on a net whose pin
+# it had not reached (DRT-0206, eco1_net_5, trial 9), as in the ECO's antenna
+# stage. The router names the net only on standard output, which make writes
+# to the stage's log: its wire is removed, the global router routes it again,
+# and the route is run again.
+set eco_stage_log $build_dir/eco.log
+if {[info commands ::eco_free_detailed_route] eq ""} {
+  rename ::detailed_route ::eco_free_detailed_route
+}
+proc ::detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {uplevel 1 [list ::eco_free_detailed_route {*}$args]} message]} return
+    if {![string match *DRT-0206* $message] || $attempt == 4} { error $message }
+    set in [open $::eco_stage_log]
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} [read $in]] { set name }]]
+    close $in
+    if {![llength $names]} { error $message }
+    set removed 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+    utl::warn FLW 151 "Detailed route stopped on nets with a pin not reached, $removed wires removed, attempt [expr {$attempt + 1}]."
+    global_route -allow_congestion
+  }
 }

@@ -258,10 +258,13 @@ eco1-ihp` its IHP reference. The ECO's stages are `logic` (the changed cones
 copied from the patched netlist, placed and repaired, the new flops on copies
 of their clock and reset leaf drivers and stitched into the chains),
 `route_wires`, `route_detail` (antennas), then the frozen flow's `eco` and
-`final` stages under the ECO's setup: `make eco1`, `make eco1-gds` and `make
-eco1-views` (into `build/eco1/handoff/`), and `make eco1-release-views`
-copies the LEF and models into `views/eco1/`. `make eco1-checks` runs our
-own checks on the ECO's database, netlist and views.
+`final` stages under the ECO's setup (in the `eco` stage with diodes placed
+beside violating gates in place of `repair_antennas`, which crashes on the
+ECO's database): `make eco1`, `make eco1-gds` and `make eco1-views` (into
+`build/eco1/handoff/`), and `make eco1-release-views` copies the LEF and
+models into `views/eco1/`. `make eco1-checks` runs our own checks on the
+ECO's database, netlist and views, and `make eco1-picture` draws its final
+layout with the new cells marked.
 
 ## Layout of the repository
 
