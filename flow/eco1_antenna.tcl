@@ -32,6 +32,31 @@ proc antenna_violations {file} {
   return $found
 }
 
+# Places of the cells that are not the start's, which legalization may move
+proc new_cell_places {} {
+  set base [eco_base_cells]
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $base [$inst getName]]} continue
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# Signal nets of the cells that legalization moved since a snapshot
+proc moved_cell_nets {before} {
+  set nets {}
+  dict for {name place} [new_cell_places] {
+    if {![dict exists $before $name] || [dict get $before $name] eq $place} continue
+    foreach iterm [[eco_inst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # ANTENNAS
 # repair_antennas crashed on this database (in setDiodeLoc, on dbInst
 # getBBox), whose instance table has the holes of the swept cells. Each
@@ -86,8 +111,14 @@ while {[dict size $violations] && $antenna_round < $antenna_rounds} {
     }
     lappend nets [eco_net $net_name]
   }
+  # Legalization of the new diodes can move earlier diodes and new cells,
+  # whose wires then miss their pins: in run rel17a a diode of an earlier
+  # round was left unconnected on eco1_input_cfg_wdata_21_net. Their nets
+  # are routed again too.
+  set before [new_cell_places]
   detailed_placement
   check_placement -verbose
+  lappend nets {*}[moved_cell_nets $before]
   foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }

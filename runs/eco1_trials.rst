@@ -330,6 +330,55 @@ guides. Fix: the setup turns the stage's incremental global route into a
 global route of the nets without wires, as in the ECO's route stage. The
 stage was stopped and run again with the three changes.
 
+Run rel17a: the ECO through its views
+-------------------------------------
+
+Run rel17a is a clean clone of commit e9e28f3, whose first part built
+release 1.3 to GDS and views and the three syntheses. Its release 1.3
+sign-off gave SIGNOFF PASS on ``chiayi_de`` (30 checks) and every one of our
+checks passed. The ECO's layout then ran at the commits of trials 7 to 9
+as each fix landed (2af79f6, 188764e, c1777e7 and a69d2d5); make reran only
+the stages whose inputs had changed. The ECO stage, with its own setup:
+
+=======  ===========  =========  ===========================  ===============
+Round    Setup (ns)   Hold (ns)  Slew and capacitance misses  Nets rerouted
+=======  ===========  =========  ===========================  ===============
+0        -0.919       +0.013     112
+1        -0.859       +0.030     64                           205, 7 diodes
+2        -0.350       +0.031     58                           154, 9 diodes
+=======  ===========  =========  ===========================  ===============
+
+The first round's detailed route, with the global route of the nets
+without wires, went from 1,370 violations to 0 in five iterations. The
+final stage, GDS and views followed in 3 minutes. The worst path at round
+1 (-0.859 ns) runs from ``u_reconstruct.result[9]`` through eight wire
+buffers (3.0 ns) and about 20 cells of the range clip and its repair
+buffers (8.6 ns) to
+``u_reconstruct.out_data[4]``::
+
+    5.806 ^ u_reconstruct.result[9]$_SDFF_PP0_/Q (sky130_fd_sc_hd__sdfxtp_1)
+    8.801 ^ load_slew14314/X (sky130_fd_sc_hd__clkbuf_4)
+   16.340 ^ eco1_cell_591/Y (sky130_fd_sc_hd__a21oi_2)
+   17.429 ^ u_reconstruct.out_data[4]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+   -0.859   slack (VIOLATED)
+
+The output registers stand at the east pins, and the clip stands beside
+them (``runs/layout_eco1.png``, new cells in red), about 1 mm from the
+stage-44 register that feeds it. The ECO stage's repair sizes and
+buffers but does not move the clip, so the remaining miss is one of
+placement: part of the clip would have to stand beside ``result``.
+
+Its sign-off found one open net::
+
+    fail opens: 1 of 70313 signal nets open: eco1_input_cfg_wdata_21_net (eco1_antenna_30/DIODE on li1 at 2078.740 1584.400 um does not reach eco1_input_cfg_wdata_21/X)
+
+The diode was placed in the antenna stage's first round beside the mux
+``eco1_cell_317``. In the next rounds 20 more diodes went beside its
+neighbour ``eco1_cell_316`` (trial 8), and their legalization moved it,
+but only the violating nets were routed again. Fix: the antenna stage and
+the ECO stage's diode placement route again the nets of every new cell
+that legalization moved.
+
 Release 1.3 in the same flow
 ---------------------------
 

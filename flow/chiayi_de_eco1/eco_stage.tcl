@@ -47,6 +47,31 @@ proc eco_antenna_diode_count {violation ratio required} {
   return $count
 }
 
+# Places of the cells that are not the start's, which legalization may move
+proc new_cell_places {} {
+  set base [eco_base_cells]
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $base [$inst getName]]} continue
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# Signal nets of the cells that legalization moved since a snapshot
+proc moved_cell_nets {before} {
+  set nets {}
+  dict for {name place} [new_cell_places] {
+    if {![dict exists $before $name] || [dict get $before $name] eq $place} continue
+    foreach iterm [[eco_inst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # DIODES IN PLACE OF REPAIR_ANTENNAS
 # The stage routes the nets again after each call.
 set eco_antenna_calls 0
@@ -72,8 +97,14 @@ proc ::repair_antennas {args} {
     }
     lappend nets [eco_net $net_name]
   }
+  # Legalization of the new diodes can move earlier diodes and new cells,
+  # whose wires then miss their pins: in run rel17a a diode of an earlier
+  # round was left unconnected on eco1_input_cfg_wdata_21_net. Their nets
+  # are routed again too.
+  set before [new_cell_places]
   detailed_placement
   check_placement -verbose
+  lappend nets {*}[moved_cell_nets $before]
   foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
