@@ -609,16 +609,16 @@ Status
   changed registers are ``cfg_rdata[0]`` to ``[9]``, ``cfg_rdata[18]`` and
   ``out_data[0]`` to ``[9]`` of the reconstruction.
 * The ECO's layout stages are scripted and run from make (``make eco1``).
-  Their trials (ECO 1 trials record) fixed four faults: the global router
-  crashed on nets destroyed in an incremental session, an incremental global
-  route in a fresh session rerouted nothing and the detailed router took the
-  new nets through CS4, ``repair_antennas`` crashed on the ECO database,
-  and a centroid placement spread the clip over 900 um with 18 ns of
-  negative slack. In the fourth trial the logic stage added 841 cells
-  (removing 134 gates and 108 antenna diodes, moving no base cell), the
-  setup repair on placement parasitics took the new logic from -9.549 to
-  -0.135 ns with 26 buffers and 22 resizes, and the detailed route of the
-  1,121 touched and blocked nets reached 0 violations in 41 minutes.
+  Their trials (ECO 1 trials record) fixed these faults: the global router
+  crashed on nets destroyed in an incremental session; an incremental
+  global route in a fresh session rerouted nothing, so new nets had no
+  guides, in the ECO's route stage and again in the frozen ECO stage;
+  ``repair_antennas`` crashed on the ECO database, in the antenna stage
+  and in the ECO stage; a centroid placement spread the clip over 900 um;
+  the packed clip left the detailed router at 1,246 violations; the flow's
+  layer derating, counted on top of the routed wires, detoured the new nets
+  round CS4 (-3.86 ns against +0.59 ns at global route); and one diode a
+  round could not close a side-area antenna miss.
 * ``eco/check_equiv.py`` proved the first version of the logic step
   equivalent to the patched netlist in functional mode (ABC cec). The
   sign-off's own equivalence check is the one that counts for the ECO.
@@ -628,16 +628,33 @@ Status
   on, as for release 1.3, and is on the pending list.
 * The patched RTL passes coverage and mutants in the ECO's configuration
   (``--only lock,design,bench,mutants,coverage`` in the trial clone).
-* Routed and extracted, the fourth trial was at -9.536 ns of setup at ss
-  with 1,399 slew and capacitance misses when the ECO stage's repair began.
-  The routes of the compact cones are much longer than placement estimated
-  (``u_reconstruct.result[8]`` drives 0.335 pF), so the repair on placement
-  parasitics held only before routing.
-* Not done: timing closure of the ECO database, the ECO's sign-off
-  (equivalence, gate simulation, timing, layout checks, the frozen
-  targets), our checks on it, and release 1.4's views and integration
-  figures. The frozen target of at most 1,000 added cells is at risk, with
-  841 cells from the logic stage and 120 diodes from the antenna stage.
+* Run rel17a took the ECO through its views in a clean clone. The logic
+  stage added 1,327 cells and removed 242 (134 gates and 108 antenna
+  diodes), moved no base cell, and reached +0.017 ns with placement
+  parasitics. The route stage rerouted 1,852 touched and blocked nets
+  (+0.590 ns with global-route parasitics, 0 violations after 80 minutes),
+  the antenna stage placed 63 diodes, and the ECO stage's two rounds went
+  from -0.919 to -0.350 ns of setup at ss, with hold at +0.031 ns and 58
+  slew misses left. Run rel17a also gave SIGNOFF PASS on release 1.3 (30
+  checks) with every one of our checks passing.
+* The worst path runs from ``u_reconstruct.result`` through about 3 ns of
+  buffered wire and 8.6 ns of the range clip to ``out_data``. The clip
+  stands beside the output registers at the east pins, about 1 mm from
+  ``result`` (``runs/layout_eco1.png``), and the ECO stage's repair does
+  not move it.
+* Release 1.4's views in ``views/eco1/`` come from that database and are
+  held equal to the rebuilt ones by the ECO configuration's rebuilt check,
+  but they are not signed off.
+* The ECO's sign-off on that database (run rel17a) passed 24 checks, the
+  frozen pins, pin order and outline, equivalence, bench, gate simulation,
+  coverage, mutants, antennas, DRC, IR and the rebuilt views among them.
+  Its misses stand in ``signoff/pending``: setup at ss (-0.348 ns on 8
+  endpoints), 58 slew misses, the goal of at most 1,000 added cells (1,337,
+  set before the ECO from the patched synthesis, which the electrical
+  repair of the new logic and the diodes exceed), 2 base cells moved, and
+  one open net, an antenna diode that a later diode's legalization moved
+  off its wire. The fix for the open (commit f788392) was still running
+  when this was written.
 * The flow of ECO 1 rebuilds release 1.3 unchanged: run rel14a gave release
   1.3's final database and GDS byte for byte, with SIGNOFF PASS (30 checks)
   and every one of our checks passing.

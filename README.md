@@ -35,8 +35,13 @@ fcd055a, which changes only this file, after the first step), ran the steps
 of the new `make signoff` one by one. Release 1.3 came out with the same final
 database and GDS as run rel13c, the sign-off command gave SIGNOFF PASS on
 `chiayi_de` with 30 checks passed (rebuilt 4 of 4, record 20 of 20), and
-every one of our checks passed. ECO 1 (release 1.4) is not closed; see
-Closed and open.
+every one of our checks passed. Run rel17a, a clean clone of commit
+e9e28f3 moved on to each later fix of the ECO's layout, gave SIGNOFF PASS
+on `chiayi_de` again (30 checks) and built release 1.4, the block after
+ECO 1 (the programmable output range), to GDS and views. Release 1.4 is
+**not signed off**: its database misses setup at ss by 0.348 ns, has 58
+slew misses and one open net, and adds more cells than its goal (see
+Closed and open).
 
 ## Targets and results
 
@@ -130,20 +135,31 @@ Open:
   is +0.256 ns, less than the +0.511 ns of release 1.2, since the repeatable
   synthesis gives another netlist (63,181 cells against 62,782).
 * ECO 1, the programmable output range, and with it release 1.4, are not
-  done. The plan was reviewed (design review, E-1 to E-10), the RTL, model
-  and bench change stands in `eco/output_range.patch`, and the patched
-  bench passes on both kits (`make eco1-test`), as do coverage and mutants
-  on the patched RTL and the IHP reference's bench on its patched
-  synthesized netlist. The ECO's layout stages run from make, but their
-  result misses timing: in trial 4 the routed and extracted database was at
-  -9.536 ns of setup at ss and 1,399 slew and capacitance misses when the
-  ECO stage's repair began (runs eco1_trials). The range clip is about 20
-  gate levels of the smallest drive, and the routes of its compact cluster
-  beside the output register are far longer than placement estimated. The
-  ECO's sign-off has not been run, no release 1.4 views exist, and
-  `views/eco1/` is empty, so the ECO configuration's rebuilt check cannot
-  pass yet. Its frozen target of at most 1,000 added cells is at risk:
-  the logic stage adds 841 and the antenna stage 120 diodes.
+  signed off. The plan was reviewed (design review, E-1 to E-10), the RTL,
+  model and bench change stands in `eco/output_range.patch`, and the
+  patched bench passes on both kits (`make eco1-test`). The ECO's layout
+  stages run from make, and run rel17a built the ECO's database and
+  views. Its sign-off (`signoff/chiayi_de_eco1.toml`, run with `--record`)
+  passed the frozen pins, pin order and outline, equivalence with the
+  patched RTL resynthesized, the bench, gate simulation, coverage, mutants,
+  antennas, clocks, IR and the rebuilt views, and failed these, each listed
+  in `signoff/pending` or below:
+  * setup at ss: -0.348 ns on 8 endpoints (TNS -1.294 ns), from
+    `u_reconstruct.result` through the range clip to `out_data`; the clip
+    stands beside the output registers at the east pins, about 1 mm from
+    `result` (`runs/layout_eco1.png`);
+  * slew: 58 pins over 0.75 ns at ss, worst 1.026 ns;
+  * one open net, `eco1_input_cfg_wdata_21_net`, in the routing,
+    parasitics and LVS checks: an antenna diode that a later diode's
+    legalization moved off its wire. The fix (commit f788392) reroutes the
+    nets of every moved new cell, and its run had not finished when these
+    figures were written;
+  * the goal of at most 1,000 added cells, set before the ECO from the
+    patched synthesis: the logic stage adds 1,327, about 450 of them for
+    the electrical repair that the routed slews needed, and 79 diodes
+    follow.
+  The trials behind these figures are in `runs/eco1_trials.rst`; trials
+  3, 4, 5, 7 and 9 each changed the stages against the setup miss.
 * A sof inside a frame leaves the last old row and rows 0 to 2 of the new
   frame unspecified when fewer than 16 clocks separate them (specification,
   Outside the supported geometry). The RTL is frozen and the case is outside
@@ -184,6 +200,35 @@ release-views` copies the LEF and models into `views/`. The integration
 notes give the top-level owner the edges, budgets, latency, resets and scan,
 and the port record gives the mapping of macros and clock cells between the
 kits.
+
+## Release 1.4 (not signed off)
+
+Release 1.4 is release 1.3 after ECO 1, which clips the enhanced output to
+a range set by the register port (OUTPUT_RANGE at 0x18; interface,
+Registers). Only the register map changes: the pins, their order and
+edges, the outline, the latency and every other register stay as in
+release 1.3, which `make` still builds from the frozen sources. The
+integration notes (Release 1.4) give the new register and the read-back
+check of `cfg_wdata[25:16]` and `cfg_rdata[25:16]` that the top must make.
+Its views stand in `views/eco1/`, from run rel17a, and are held equal to
+the rebuilt ones by the ECO configuration's rebuilt check. Figures from
+the ECO's sign-off in run rel17a (commit d483f9c):
+
+| Target | Required | Measured |
+|---|---|---|
+| Setup at ss_100C_1v60, extracted | 12.626 ns, 5% derate | **-0.348 ns** in func, 8 endpoints |
+| Hold at ff_n40C_1v95 | 50 ps uncertainty | +0.029 ns |
+| Slew, capacitance | SDC 0.75 ns, Liberty limits | **58 slew misses**, worst 1.026 ns; no capacitance miss |
+| Pins, pin order, outline | as release 1.3 | unchanged |
+| Cells added, removed, moved | at most 1,000, 300, 0 | **1,337**, 134, **2** (6 resized) |
+| Nets rerouted | at most 3,000 | 2,298 |
+| Routing, LVS | no open, no violation | **one open net** |
+| DRC, antennas, IR | clean | pass |
+| Bench, gate simulation, equivalence | pass | pass, with the patched RTL resynthesized |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.2% lines, 98.2% branches; 29 of 30, 16 of 20 |
+| Latency | (R+1) line times + D | 2926 clocks, as release 1.3 |
+
+The misses are listed in `signoff/pending` and under Closed and open.
 
 ## Using the repository
 
