@@ -368,8 +368,8 @@ eco1-checks:
 	$(MAKE) scan-flush NETLIST=$(ECO1)/final.v CHAIN_LIST=$(ECO1)/reports/scan_chains.txt || status=1; \
 	$(MAKE) -C $(ECO1_SRC) four-state || status=1; \
 	$(MAKE) -C $(ECO1_SRC) four-state-netlist NETLIST=$(abspath $(ECO1)/final.v) || status=1; \
-	$(MAKE) accept VIEWS=$(ECO1_HANDOFF) ACCEPT_OUT=$(ECO1)/accept || status=1; \
-	$(ECO1_FLOW) $(MAKE) check-floorplan ODB=$(ECO1)/final.odb || status=1; \
+	ACCEPT_UNREAD_WDATA="26 27 28 29 30 31" ACCEPT_CONSTANT_RDATA="26 27 28 29 31" $(MAKE) accept VIEWS=$(ECO1_HANDOFF) ACCEPT_OUT=$(ECO1)/accept || status=1; \
+	CHECK_ODB=$(ECO1)/final.odb $(ECO1_FLOW) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(ECO1_FLOW) $(MAKE) capture-order TREE_ODB=$(ECO1)/final.odb || status=1; \
 	$(ECO1_FLOW) $(MAKE) clock-report TREE_ODB=$(ECO1)/final.odb $(ECO1_SPEF) || status=1; \
 	exit $$status

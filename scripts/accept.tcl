@@ -37,10 +37,13 @@ set groups {
   {register output} output reg_clk 20.0 {cfg_ack cfg_rdata[*]}
 }
 # Unread write data and constant read data bits have no arc in the models,
-# as the register table of the interface document has it
+# as the register table of the interface document has it. Release 1.4 reads
+# and drives bits 25 to 16 for OUTPUT_RANGE, and make gives its bits.
+set unread_wdata [expr {[info exists ::env(ACCEPT_UNREAD_WDATA)] ? $::env(ACCEPT_UNREAD_WDATA) : {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31}}]
+set constant_rdata [expr {[info exists ::env(ACCEPT_CONSTANT_RDATA)] ? $::env(ACCEPT_CONSTANT_RDATA) : {16 17 19 20 21 23 26 27 28 29 31}}]
 set without_arc {}
-for {set bit 16} {$bit < 32} {incr bit} { lappend without_arc "cfg_wdata\[$bit\]" }
-foreach bit {16 17 19 20 21 23 26 27 28 29 31} { lappend without_arc "cfg_rdata\[$bit\]" }
+foreach bit $unread_wdata { lappend without_arc "cfg_wdata\[$bit\]" }
+foreach bit $constant_rdata { lappend without_arc "cfg_rdata\[$bit\]" }
 # Resets are asynchronous and scan is off in the functional mode. The top
 # sets no budget on either.
 set untimed {pix_rst_n reg_rst_n scan_en scan_mode scan_in* scan_out*}
