@@ -155,9 +155,17 @@ Open:
     nets of every moved new cell, and its run had not finished when these
     figures were written;
   * the goal of at most 1,000 added cells, set before the ECO from the
-    patched synthesis: the logic stage adds 1,327, about 450 of them for
-    the electrical repair that the routed slews needed, and 79 diodes
-    follow.
+    patched synthesis: the sign-off counts 1,337; the logic stage's
+    electrical repair, which the routed slews needed, accounts for about
+    450, and the diodes for 79;
+  * 2 base cells moved, both resized by the ECO stage's repair and then
+    legalized;
+  * our clock report: the pixel input port registers spread 0.674 ns at
+    ss (bound 0.5 ns), with the ECO's new `li_output_high[4]` the latest.
+  The acceptance run and the floorplan check first failed on the ECO for
+  reasons of their own (release 1.3's list of unread register bits, and a
+  rebuild of release 1.3's synthesis under the ECO setup); with both fixed
+  (commit 0588f29) they pass on run rel17a's views and database.
   The trials behind these figures are in `runs/eco1_trials.rst`; trials
   3, 4, 5, 7 and 9 each changed the stages against the setup miss.
 * A sof inside a frame leaves the last old row and rows 0 to 2 of the new
@@ -227,6 +235,8 @@ the ECO's sign-off in run rel17a (commit d483f9c):
 | Bench, gate simulation, equivalence | pass | pass, with the patched RTL resynthesized |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.2% lines, 98.2% branches; 29 of 30, 16 of 20 |
 | Latency | (R+1) line times + D | 2926 clocks, as release 1.3 |
+| Port registers against the clock's mean arrival | 0.5 ns | **0.674 ns** at ss on the pixel input group (our clock report) |
+| Scan, four-state, views, floorplan | as release 1.3 | 8 chains flushed, 0 unknown control outputs, ACCEPT PASS, floorplan targets pass |
 
 The misses are listed in `signoff/pending` and under Closed and open.
 
