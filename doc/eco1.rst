@@ -642,19 +642,19 @@ Status
   stands beside the output registers at the east pins, about 1 mm from
   ``result`` (``runs/layout_eco1.png``), and the ECO stage's repair does
   not move it.
-* Release 1.4's views in ``views/eco1/`` come from that database and are
-  held equal to the rebuilt ones by the ECO configuration's rebuilt check,
-  but they are not signed off.
-* The ECO's sign-off on that database (run rel17a) passed 24 checks, the
-  frozen pins, pin order and outline, equivalence, bench, gate simulation,
-  coverage, mutants, antennas, DRC, IR and the rebuilt views among them.
-  Its misses stand in ``signoff/pending``: setup at ss (-0.348 ns on 8
-  endpoints), 58 slew misses, the goal of at most 1,000 added cells (1,337,
-  set before the ECO from the patched synthesis, which the electrical
-  repair of the new logic and the diodes exceed), 2 base cells moved, and
-  one open net, an antenna diode that a later diode's legalization moved
-  off its wire. The fix for the open (commit f788392) was still running
-  when this was written.
+* The ECO's sign-off on that database (run rel17a) passed 24 checks and
+  found one open net, an antenna diode that a later diode's legalization
+  had moved off its wire. Run rel17b reran the antenna stage onwards with
+  the nets of moved new cells routed again (commit f788392). Its sign-off
+  passed 26 checks, the frozen pins, pin order and outline, equivalence,
+  bench, gate simulation, coverage, mutants, routing, antennas, DRC, LVS,
+  IR, the rebuilt views and the record among them. Its misses stand in
+  ``signoff/pending``: setup at ss (-0.407 ns on 8 endpoints), 36 slew
+  misses, the goal of at most 1,000 added cells (1,337, set before the ECO
+  from the patched synthesis, which the electrical repair of the new logic
+  and the diodes exceed), 2 base cells moved (resized by the ECO stage and
+  legalized), and our clock report's pixel input port registers (0.681 ns
+  against 0.5 ns). Release 1.4's views in ``views/eco1/`` are rel17b's.
 * The flow of ECO 1 rebuilds release 1.3 unchanged: run rel14a gave release
   1.3's final database and GDS byte for byte, with SIGNOFF PASS (30 checks)
   and every one of our checks passing.

@@ -379,6 +379,37 @@ but only the violating nets were routed again. Fix: the antenna stage and
 the ECO stage's diode placement route again the nets of every new cell
 that legalization moved.
 
+Run rel17b: the open fixed
+--------------------------
+
+Run rel17b took rel17a's logic and route stages (unchanged inputs) into
+the working checkout and ran the antenna stage onwards at commit f788392,
+on eight threads. The antenna stage's third round rerouted the moved
+cell's net with the violating one (``1 gate pins on 2 nets``), and the
+ECO stage went from -0.919 to -0.909 and -0.408 ns, with 36 slew misses
+left. The ECO's sign-off (at commit 0588f29, started before the rows of
+the open were taken out of the pending list):
+
+=================  ==============  ==============
+Figure             rel17a          rel17b
+=================  ==============  ==============
+Setup at ss        -0.348 ns       -0.407 ns
+TNS at ss          -1.294 ns       -1.360 ns
+Hold               +0.029 ns       +0.029 ns
+Slew misses        58              36
+Open nets          1               0
+Cells added        1,337           1,337
+Base cells moved   2               2
+Nets rerouted      2,298           2,299
+Checks passed      24              26
+=================  ==============  ==============
+
+Routing, parasitics and LVS failed only on the stale pending rows of the
+open, and the record check passed 20 of 20 against rel17a's figures. Our
+checks passed on it apart from the clock report (pixel input port
+registers 0.681 ns against 0.5 ns). The views in ``views/eco1/`` are
+this run's.
+
 Release 1.3 in the same flow
 ---------------------------
 

@@ -105,3 +105,4 @@ eco1_trial7_none,2026-12-25,e9e28f3,eco1 global route,0.590,,,0,,,,"same without
 eco1_trial8_antenna,2026-12-25,188764e,eco1 route_detail,,,,,0,,,"no derating: route 0 violations at iteration 28 in 4959 s; antenna stage one diode a round left a met3 side-area miss (6121 against 3304) open in rounds 2 to 5, stopped; with the diodes its bound needs: 42, 2, 1 to 0 pins, 63 diodes, 1851 s"
 eco1_trial8_derated,2026-12-25,e9e28f3,eco1 eco,-5.252,,-0.075,26,,,,"the derated route of trial 6 beside the release run: same round 0; round 1 rerouted 542 nets, 38 gate pins over the antenna rules, repair_antennas crashed (setDiodeLoc, dbInst getBBox)"
 rel17a,2026-12-25,d483f9c,eco1 final,-0.348,-1.294,0.029,0,0,520694,,"clean clone of e9e28f3, ECO layout at each later fix; release 1.3 SIGNOFF PASS (30 checks) and our checks pass; ECO stage -0.919 to -0.350 ns, 58 slew misses; ECO sign-off FAIL: slack, electrical, goals (1337 added, 2 moved), one open net (routing, lvs, parasitics); 24 checks pass"
+rel17b,2026-12-25,f788392,eco1 final,-0.407,-1.360,0.029,0,0,520710,,"rel17a's logic and route stages in the working checkout, antenna stage and on with moved cells' nets rerouted: open fixed; ECO stage -0.919 to -0.408 ns, 36 slew misses; ECO sign-off (at 0588f29) 26 checks pass, record 20 of 20; misses: slack, electrical, goals (1337 added, 2 moved), port register spread 0.681 ns"

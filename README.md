@@ -39,8 +39,9 @@ every one of our checks passed. Run rel17a, a clean clone of commit
 e9e28f3 moved on to each later fix of the ECO's layout, gave SIGNOFF PASS
 on `chiayi_de` again (30 checks) and built release 1.4, the block after
 ECO 1 (the programmable output range), to GDS and views. Release 1.4 is
-**not signed off**: its database misses setup at ss by 0.348 ns, has 58
-slew misses and one open net, and adds more cells than its goal (see
+**not signed off**: its database (run rel17b) misses setup at ss by
+0.407 ns, has 36 slew misses, and adds and moves more cells than its goals
+(see
 Closed and open).
 
 ## Targets and results
@@ -138,34 +139,33 @@ Open:
   signed off. The plan was reviewed (design review, E-1 to E-10), the RTL,
   model and bench change stands in `eco/output_range.patch`, and the
   patched bench passes on both kits (`make eco1-test`). The ECO's layout
-  stages run from make, and run rel17a built the ECO's database and
-  views. Its sign-off (`signoff/chiayi_de_eco1.toml`, run with `--record`)
-  passed the frozen pins, pin order and outline, equivalence with the
-  patched RTL resynthesized, the bench, gate simulation, coverage, mutants,
-  antennas, clocks, IR and the rebuilt views, and failed these, each listed
-  in `signoff/pending` or below:
-  * setup at ss: -0.348 ns on 8 endpoints (TNS -1.294 ns), from
+  stages run from make. Run rel17a built the ECO's database and views in a
+  clean clone, and run rel17b reran its antenna stage onwards with the fix
+  for an open net that rel17a's sign-off found (an antenna diode that a
+  later diode's legalization moved off its wire). The sign-off of rel17b
+  (`signoff/chiayi_de_eco1.toml`) passed the frozen pins, pin order and
+  outline, equivalence with the patched RTL resynthesized, the bench, gate
+  simulation, coverage, mutants, routing, antennas, DRC, LVS, clocks, IR,
+  the rebuilt views and the record, and missed these, each listed in
+  `signoff/pending`:
+  * setup at ss: -0.407 ns on 8 endpoints (TNS -1.36 ns), from
     `u_reconstruct.result` through the range clip to `out_data`; the clip
     stands beside the output registers at the east pins, about 1 mm from
     `result` (`runs/layout_eco1.png`);
-  * slew: 58 pins over 0.75 ns at ss, worst 1.026 ns;
-  * one open net, `eco1_input_cfg_wdata_21_net`, in the routing,
-    parasitics and LVS checks: an antenna diode that a later diode's
-    legalization moved off its wire. The fix (commit f788392) reroutes the
-    nets of every moved new cell, and its run had not finished when these
-    figures were written;
+  * slew: 36 pins over 0.75 ns at ss, worst 0.920 ns;
   * the goal of at most 1,000 added cells, set before the ECO from the
     patched synthesis: the sign-off counts 1,337; the logic stage's
     electrical repair, which the routed slews needed, accounts for about
-    450, and the diodes for 79;
+    450, and the diodes for about 80;
   * 2 base cells moved, both resized by the ECO stage's repair and then
     legalized;
-  * our clock report: the pixel input port registers spread 0.674 ns at
+  * our clock report: the pixel input port registers spread 0.681 ns at
     ss (bound 0.5 ns), with the ECO's new `li_output_high[4]` the latest.
   The acceptance run and the floorplan check first failed on the ECO for
   reasons of their own (release 1.3's list of unread register bits, and a
   rebuild of release 1.3's synthesis under the ECO setup); with both fixed
-  (commit 0588f29) they pass on run rel17a's views and database.
+  (commit 0588f29) they pass on both runs' views and databases, as do the
+  scan flush and the four-state runs.
   The trials behind these figures are in `runs/eco1_trials.rst`; trials
   3, 4, 5, 7 and 9 each changed the stages against the setup miss.
 * A sof inside a frame leaves the last old row and rows 0 to 2 of the new
@@ -218,24 +218,25 @@ edges, the outline, the latency and every other register stay as in
 release 1.3, which `make` still builds from the frozen sources. The
 integration notes (Release 1.4) give the new register and the read-back
 check of `cfg_wdata[25:16]` and `cfg_rdata[25:16]` that the top must make.
-Its views stand in `views/eco1/`, from run rel17a, and are held equal to
+Its views stand in `views/eco1/`, from run rel17b, and are held equal to
 the rebuilt ones by the ECO configuration's rebuilt check. Figures from
-the ECO's sign-off in run rel17a (commit d483f9c):
+the ECO's sign-off in run rel17b (layout at commit f788392, checks at
+0588f29):
 
 | Target | Required | Measured |
 |---|---|---|
-| Setup at ss_100C_1v60, extracted | 12.626 ns, 5% derate | **-0.348 ns** in func, 8 endpoints |
+| Setup at ss_100C_1v60, extracted | 12.626 ns, 5% derate | **-0.407 ns** in func, 8 endpoints |
 | Hold at ff_n40C_1v95 | 50 ps uncertainty | +0.029 ns |
-| Slew, capacitance | SDC 0.75 ns, Liberty limits | **58 slew misses**, worst 1.026 ns; no capacitance miss |
+| Slew, capacitance | SDC 0.75 ns, Liberty limits | **36 slew misses**, worst 0.920 ns; no capacitance miss |
 | Pins, pin order, outline | as release 1.3 | unchanged |
 | Cells added, removed, moved | at most 1,000, 300, 0 | **1,337**, 134, **2** (6 resized) |
-| Nets rerouted | at most 3,000 | 2,298 |
-| Routing, LVS | no open, no violation | **one open net** |
+| Nets rerouted | at most 3,000 | 2,299 |
+| Routing, LVS | no open, no violation | pass (one open in run rel17a, fixed) |
 | DRC, antennas, IR | clean | pass |
 | Bench, gate simulation, equivalence | pass | pass, with the patched RTL resynthesized |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.2% lines, 98.2% branches; 29 of 30, 16 of 20 |
 | Latency | (R+1) line times + D | 2926 clocks, as release 1.3 |
-| Port registers against the clock's mean arrival | 0.5 ns | **0.674 ns** at ss on the pixel input group (our clock report) |
+| Port registers against the clock's mean arrival | 0.5 ns | **0.681 ns** at ss on the pixel input group (our clock report) |
 | Scan, four-state, views, floorplan | as release 1.3 | 8 chains flushed, 0 unknown control outputs, ACCEPT PASS, floorplan targets pass |
 
 The misses are listed in `signoff/pending` and under Closed and open.
