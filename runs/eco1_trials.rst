@@ -405,7 +405,9 @@ Checks passed      24              26
 =================  ==============  ==============
 
 Routing, parasitics and LVS failed only on the stale pending rows of the
-open, and the record check passed 20 of 20 against rel17a's figures. Our
+open. With the rows removed, ``--only routing,parasitics,lvs`` on the same
+database passed all three (6, 3 and 10 items). The record check passed 20
+of 20 against rel17a's figures. Our
 checks passed on it apart from the clock report (pixel input port
 registers 0.681 ns against 0.5 ns). The views in ``views/eco1/`` are
 this run's.
