@@ -152,9 +152,13 @@ module line_timing #(
   end
 
   // LINE RUN
-  // Line 0 runs until its eol and sets W. Every later line and every flush
-  // line runs for exactly W clocks, whatever the input does meanwhile.
-  assign column_next = start ? 11'd0 : column + 11'd1;
+  // Line 0 runs until its eol and sets W. Its column counts valid pixels only,
+  // so that a gap in valid widens neither W nor the stand-in period. Every
+  // later line and every flush line runs for exactly W clocks, whatever the
+  // input does meanwhile.
+  assign column_next = start ? 11'd0
+                     : (first_line && !pix_in_valid) ? column
+                     : column + 11'd1;
   assign run_end     = start ? (frame_start ? eol : (last_column == 11'd0))
                      : first_line ? (eol || (column_next == WIDTH_LIMIT))
                      : (column_next == last_column);
