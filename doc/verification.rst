@@ -111,7 +111,14 @@ Plusargs                      Checks
                               24) and within frames. Each output row keeps the
                               timing of the line that produces it, and the flush
                               lines run at the first period. Pixel values are
-                              checked as well.
+                              checked as well. Three frames pause in valid within
+                              their first line (W = 13 with 3 idle clocks after
+                              pixel 6, 11 with 7 after pixel 0, 27 with 2 before
+                              its last pixel), at P = W + gap + 16. Every row
+                              must have W pixels with the usual markers at
+                              latency (R + 1)P + 46, and as many valid pixels
+                              must come out as went in. Their values are not
+                              compared, and the next frame must match the model.
 ``+test=images``              Steps in both polarities and directions, a diagonal,
                               a saturated block, a flat field, ramps, an impulse
                               and a checkerboard, and the three designed images,

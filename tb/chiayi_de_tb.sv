@@ -254,6 +254,9 @@ module chiayi_de_tb;
   bit      fr_done [MAX_FRAMES];
   bit      fr_constant [MAX_FRAMES];
   bit      fr_loose [MAX_FRAMES];       // values of rows 0 to R + 1 not specified
+  bit      fr_gap [MAX_FRAMES];         // gap in valid within line 0, no values specified
+  int      fr_width [MAX_FRAMES];
+  int      fr_height [MAX_FRAMES];
   int      fr_errors [MAX_FRAMES];
   longint  fr_line [MAX_FRAMES][MAX_LINES];
   longint  fr_period0 [MAX_FRAMES];
@@ -276,9 +279,9 @@ module chiayi_de_tb;
     r.start = start;
     r.frame = f;
     r.row = row;
-    r.length = img_w(fr_image[f]);
-    r.values = !(fr_loose[f] && row <= RADIUS + 1);
-    r.last = (row == img_h(fr_image[f]) - 1);
+    r.length = fr_width[f];
+    r.values = !fr_gap[f] && !(fr_loose[f] && row <= RADIUS + 1);
+    r.last = (row == fr_height[f] - 1);
     i = row_q.size();
     while (i > 0 && row_q[i-1].start > start) i--;
     row_q.insert(i, r);
@@ -299,8 +302,8 @@ module chiayi_de_tb;
   function automatic void frame_done(int f);
     int img = fr_image[f];
     if (fr_errors[f] != 0)
-      fail($sformatf("frame %0d (image %0d, %0dx%0d): %0d of %0d pixels differ", f, img, img_w(img),
-                     img_h(img), fr_errors[f], img_w(img) * img_h(img)));
+      fail($sformatf("frame %0d (image %0d, %0dx%0d): %0d of %0d pixels differ", f, img, fr_width[f],
+                     fr_height[f], fr_errors[f], fr_width[f] * fr_height[f]));
     fr_done[f] = 1'b1;
     fr_taken[f] = fr_option[f][fr_match[f][0] ? 0 : 1];
   endfunction
@@ -327,7 +330,7 @@ module chiayi_de_tb;
     foreach (row_q[i]) begin
       row_t r = row_q[i];
       longint line_start = r.start - D;
-      int w = img_w(fr_image[r.frame]);
+      int w = fr_width[r.frame];
       if (line_start >= sof) continue;
       if (sof - line_start < w) begin
         r.length = int'(sof - line_start);
@@ -358,6 +361,10 @@ module chiayi_de_tb;
   int  cut_clock = 0;                 // before this clock of the line
   int  cut_pixels = 1;                // after this many valid pixels, at least one
   bit  omit_eof = 1'b0;
+  int  frame_width = 0;               // top left part of the image, 0 for all of it
+  int  frame_height = 0;
+  int  gap_column = 0;                // line 0 pauses before this pixel
+  int  gap_clocks = 0;                // for this many clocks
   bit  measure = 1'b0;
   longint input_times[$];
 
@@ -394,9 +401,9 @@ module chiayi_de_tb;
   task automatic send_frame(input int img, input int period, input int set_a,
                             input int set_b = -1, input bit expect_out = 1'b1);
     int f = frame_count;
-    int w = img_w(img);
-    int h = img_h(img);
-    if (f >= MAX_FRAMES || h > MAX_LINES) begin
+    int w = (frame_width != 0) ? frame_width : img_w(img);
+    int h = (frame_height != 0) ? frame_height : img_h(img);
+    if (f >= MAX_FRAMES || h > MAX_LINES || w > img_w(img) || h > img_h(img)) begin
       fail("bench limits exceeded");
       return;
     end
@@ -412,17 +419,22 @@ module chiayi_de_tb;
     fr_constant[f] = !use_line_period;
     fr_errors[f] = 0;
     fr_loose[f] = 1'b0;
+    fr_gap[f] = (gap_clocks != 0);
+    fr_width[f] = w;
+    fr_height[f] = h;
     for (int y = 0; y < h; y++) begin
       int this_period = use_line_period ? line_period[y] : period;
       for (int c = 0; c < this_period; c++) begin
+        bit in_gap = (y == 0 && c >= gap_column && c < gap_column + gap_clocks);
+        int x = (y == 0 && c >= gap_column + gap_clocks) ? c - gap_clocks : c;
         if (y == cut_line && c == cut_clock) return;
         @(negedge pix_clk);
-        if (c < w && !(y == cut_line && c >= cut_pixels)) begin
+        if (!in_gap && x < w && !(y == cut_line && c >= cut_pixels)) begin
           pix_in_valid = 1'b1;
-          pix_in_data = img_pixel(img, y, c);
-          pix_in_sof = (y == 0 && c == 0);
-          pix_in_eol = (c == w - 1);
-          pix_in_eof = (y == h - 1 && c == w - 1 && !omit_eof);
+          pix_in_data = img_pixel(img, y, x);
+          pix_in_sof = (y == 0 && x == 0);
+          pix_in_eol = (x == w - 1);
+          pix_in_eof = (y == h - 1 && x == w - 1 && !omit_eof);
           if (measure && expect_out) input_times.push_back(cycle);
         end else begin
           drive_idle();
@@ -481,8 +493,8 @@ module chiayi_de_tb;
       y = row_q[0].row;
       x = int'(cycle - row_q[0].start);
       img = fr_image[f];
-      w = img_w(img);
-      h = img_h(img);
+      w = fr_width[f];
+      h = fr_height[f];
       exp_valid = 1'b1;
       exp_sof = (y == 0 && x == 0);
       exp_eol = (x == row_q[0].length - 1);
@@ -562,6 +574,16 @@ module chiayi_de_tb;
     if (pix_check) check_output();
     if (measure) measure_output();
   end
+
+  // valid pixels at the ports
+  longint valid_inputs = 0;
+  longint valid_outputs = 0;
+
+  always @(posedge pix_clk)
+    if (pix_in_valid) valid_inputs++;
+
+  always @(negedge pix_clk)
+    if (pix_out_valid === 1'b1) valid_outputs++;
 
   task automatic drain();
     int guard = 0;
@@ -921,6 +943,36 @@ module chiayi_de_tb;
              f, img, fr_line[f + 1][0] - fr_line[f][last_line], last_line, f + 1, fr_taken[f + 1], unchecked);
   endtask
 
+  // A frame whose line 0 pauses for gap clocks before the given pixel, with
+  // 16 clocks of blanking after that line. W counts only the valid pixels of
+  // line 0, and the values are not specified.
+  task automatic gap_in_first_line(int img, int w, int h, int column, int gap, int set);
+    int period = w + gap + MIN_BLANK;
+    int f;
+    longint inputs, outputs;
+    drain();
+    f = frame_count;
+    inputs = valid_inputs;
+    outputs = valid_outputs;
+    frame_width = w;
+    frame_height = h;
+    gap_column = column;
+    gap_clocks = gap;
+    send_frame(img, period, set);
+    frame_width = 0;
+    frame_height = 0;
+    gap_clocks = 0;
+    pix_idle(4 * period);
+    inputs = valid_inputs - inputs;
+    outputs = valid_outputs - outputs;
+    if (!fr_done[f]) fail($sformatf("frame %0d, with a gap in line 0, did not complete", f));
+    if (inputs != w * h || outputs != inputs)
+      fail($sformatf("frame %0d, with a gap in line 0: %0d valid pixels in, %0d out, expected %0d",
+                     f, inputs, outputs, w * h));
+    $display("gap in line 0: frame %0d (%0dx%0d, P = %0d) paused %0d clocks before pixel %0d, %0d pixels in, %0d out",
+             f, w, h, period, gap, column, inputs, outputs);
+  endtask
+
   task automatic test_period();
     start_up(SET_PAIR_B);
     send_frame(IMG_PERIOD_A, 28, SET_PAIR_B);
@@ -953,6 +1005,13 @@ module chiayi_de_tb;
     sof_inside(IMG_WIDTH_10_TALL, -1, 0, 1, 0, 5, SET_PAIR_B, IMG_PERIOD_B, 33, SET_PAIR_A);
     sof_inside(IMG_WIDTH_10_TALL, -1, 0, 1, 0, 45, SET_PAIR_A, IMG_PERIOD_B, 33, SET_PAIR_B);
     sof_inside(IMG_WIDTH_10_TALL, -1, 0, 1, 0, 54, SET_PAIR_B, IMG_PERIOD_B, 33, SET_PAIR_A);
+    send_frame(IMG_PERIOD_A, 28, SET_PAIR_A);
+    pix_idle(4 * 28);
+
+    // gaps in valid within line 0, then an exact frame
+    gap_in_first_line(IMG_MAXIMUM_WIDTH, 13, 3, 7, 3, SET_PAIR_A);
+    gap_in_first_line(IMG_MAXIMUM_WIDTH, 11, 3, 1, 7, SET_PAIR_A);
+    gap_in_first_line(IMG_WORKLOAD_A, 27, 5, 26, 2, SET_PAIR_A);
     send_frame(IMG_PERIOD_A, 28, SET_PAIR_A);
     pix_idle(4 * 28);
     drain();
