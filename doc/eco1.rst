@@ -132,8 +132,8 @@ coefficient store line copy pix_clk first pixel of each line     0          17  
 * An update performed during a reset, or after it up to and including the
   edge that issues the forced transfer, is carried by that transfer, and no
   second transfer follows. This is how the register port of release 1.3
-  already behaves, and the interface now states it (Where requests meet). The
-  new bits follow it unchanged.
+  already behaves (Chiayi-DE interface, Where requests meet). The new bits
+  follow it unchanged.
 
 Clip in the reconstruction
 --------------------------
@@ -505,8 +505,8 @@ first access after a register reset   a read of OUTPUT_RANGE raised in the first
                                       BUSY without PENDING. A sof in a clock
                                       that begins 3 pixel periods or more after
                                       the update edge runs on that set, and one
-                                      less than 2 periods after it on the set
-                                      of the frame before.
+                                      less than 1 period after it on the set of
+                                      the frame before.
 first access after a pixel reset      OUTPUT_RANGE written with 0x03AC0040
                                       during the reset, then one update, the
                                       only access after the release, on one of
@@ -522,8 +522,9 @@ first access after a pixel reset      OUTPUT_RANGE written with 0x03AC0040
                                       on the set committed before the update.
                                       The range lands in the first frame whose
                                       sof comes in a clock that begins 3 pixel
-                                      periods or more after the edge at which
-                                      the first frame's acknowledge is seen.
+                                      periods or more after the edge that
+                                      follows the one at which the first
+                                      frame's acknowledge is seen.
 both resets together                  64 to 940 committed and running, then both
                                       resets asserted together for 160 ns and
                                       released together. OUTPUT_RANGE reads

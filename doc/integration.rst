@@ -444,13 +444,17 @@ The port is a four-phase handshake on the rising edge of ``reg_clk``
 (Chiayi-DE interface, Register port):
 
 * The block performs the access at the first edge that samples ``cfg_req``
-  high while ``cfg_ack`` is low, and raises ``cfg_ack`` from that edge. Read
-  data is valid on ``cfg_rdata`` from the same edge until ``cfg_ack`` falls,
-  and ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
+  high while ``cfg_ack`` is low, and raises ``cfg_ack`` from that edge. From
+  the same edge until ``cfg_ack`` falls, ``cfg_rdata`` holds the read data,
+  or 0 for a write, and it is 0 while ``cfg_ack`` is low. A read returns the
+  register's value before the edge that performs it.
 * ``cfg_ack`` falls at the first edge that samples ``cfg_req`` low.
 * ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` must be stable from the rise
   of ``cfg_req`` until ``cfg_ack`` is seen high, and a new request starts only
-  after ``cfg_ack`` has fallen. Each request is performed exactly once.
+  after ``cfg_ack`` has fallen. Each request is performed exactly once,
+  except that a request held high through a register reset is performed at
+  the first edge after the release, again if it was performed before the
+  reset.
 
 So ``cfg_ack`` follows ``cfg_req`` by one ``reg_clk`` cycle in each direction.
 A requester that registers ``cfg_ack`` on ``reg_clk`` completes one access in
@@ -458,21 +462,25 @@ four cycles (160 ns).
 
 Parameters reach the datapath only through an update. A write of CONTROL with
 UPDATE = 1 commits staging at once and issues a transfer to the pixel domain,
-or sets PENDING if one is in flight. The transfer lands at a sof. With E the
-``reg_clk`` edge at which the update is performed:
+or sets PENDING if one is in flight. The transfer lands at a sof. E is the
+``reg_clk`` edge at which the update is performed, or for a pending update the
+edge after the one at which its releasing acknowledge is seen:
 
 ========================================================= ====================
 sof presented in a ``pix_clk`` cycle that begins          Set taken
 ========================================================= ====================
 3 ``pix_clk`` periods or more after E                     new
-less than 2 periods after E                               old
-between the two                                           either, always whole
+less than 1 period after E                                old
+between 1 and 3 periods after E                           either, always whole
 ========================================================= ====================
 
-The acknowledge is seen 2 to 3 ``reg_clk`` cycles after the sof that takes the
-set, and BUSY falls then. Software can therefore poll STATUS until BUSY is 0
-to know that the set is in use. Note that without a running stream no sof
-arrives, and BUSY stays set.
+The bounds hold at the block's pins (Chiayi-DE interface, Timing of an
+update). The acknowledge is seen at the second or third rising edge of
+``reg_clk`` after the ``pix_clk`` edge that samples the sof that takes the
+set, and BUSY falls there. A pending update is issued one edge later, so
+software polls STATUS until it reads 0 to know that the last committed set is
+in use. Note that without a running stream no sof arrives, and BUSY stays
+set.
 
 Scan
 ----

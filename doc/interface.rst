@@ -63,27 +63,28 @@ The port is a four-phase handshake on ``reg_clk``:
    ``cfg_wdata`` stable.
 2. The block performs the access at the first rising edge at which it samples
    ``cfg_req`` high and ``cfg_ack`` is low, and raises ``cfg_ack`` from that
-   edge. For a read, ``cfg_rdata`` is valid from the same edge until
-   ``cfg_ack`` falls.
+   edge. From the same edge until ``cfg_ack`` falls, ``cfg_rdata`` holds the
+   read data for a read and 0 for a write. A read returns the value that the
+   register held before the edge that performs it.
 3. The requester lowers ``cfg_req``.
 4. The block lowers ``cfg_ack`` at the first rising edge at which it samples
    ``cfg_req`` low.
 
 The request inputs must stay stable from the rise of ``cfg_req`` until
 ``cfg_ack`` is seen high. A new request starts only after ``cfg_ack`` has
-fallen. Each request is performed exactly once. While ``reg_rst_n`` is low or
-its synchronizer has not yet released, ``cfg_ack`` stays low and no request is
-performed. A request that is held high through a register reset is performed
-at the first edge after the release. ``cfg_rdata`` is 0 while ``cfg_ack`` is
-low.
+fallen. Each request is performed exactly once, except that a request held
+high through a register reset is performed at the first edge after the
+release, again if it was performed before the reset. While ``reg_rst_n`` is
+low or its synchronizer has not yet released, ``cfg_ack`` stays low and no
+request is performed. ``cfg_rdata`` is 0 while ``cfg_ack`` is low.
 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. A read of any other address
-returns 0, and a write to it is acknowledged and ignored. Those addresses are
-reserved, and software must not write them, because a later release can map
-them. Bits not listed read 0.
+Addresses are byte addresses of 32-bit registers. A read of any other address,
+the unaligned ones included, returns 0, and a write to it is acknowledged and
+ignored. Those addresses are reserved, and software must not write them,
+because a later release can map them. Bits not listed read 0.
 
 ======= ================ ====== ==============================================
 Address Name             Access Contents
@@ -106,7 +107,9 @@ EPS            256       regularization e in the units of the scaled
 FINE_GAIN      64        fine-detail gain, unsigned, 64 is unity
 MEDIUM_GAIN    64        medium-detail gain, unsigned, 64 is unity
 BUSY           0         a transfer to the pixel domain is in flight
-PENDING        0         an update is waiting for the transfer in flight
+PENDING        0         an update waits for a transfer of its own. It can
+                         read 1 with BUSY 0 for the one ``reg_clk`` cycle
+                         from the return of the acknowledge to the issue.
 LOW            0         lower limit of the output pixel, unsigned
 HIGH           1023      upper limit of the output pixel, unsigned
 ============== ========= ==================================================
@@ -151,13 +154,14 @@ There are four copies of the parameter set.
 * Active: in the pixel domain, loaded from the held set at a sof, and carried
   by that frame's lines through the pipeline.
 
-A transfer is issued by an update write when none is in flight, by the return
-of an acknowledge while an update is pending, and by the end of a reset.
-Issuing it loads the held set and toggles a request, which crosses into
-``pix_clk`` through a two-flop synchronizer. The pixel domain takes the held
-set at the next sof and returns an acknowledge toggle through a two-flop
-synchronizer on ``reg_clk``. BUSY is set from the issue to the return of the
-acknowledge.
+A transfer is issued by an update write when none is in flight and by the
+end of a reset. Issuing it loads the held set and toggles a request, which
+crosses into ``pix_clk`` through a two-flop synchronizer. The pixel domain
+takes the held set at the next sof and returns an acknowledge toggle through a
+two-flop synchronizer on ``reg_clk``. BUSY is set from the issue to the return
+of the acknowledge. A pending update's transfer is issued at the edge after
+the one at which the acknowledge returns. The issue waits for the
+synchronizer's output because its first stage can be metastable.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -166,11 +170,11 @@ Where requests meet
 Case                               Outcome
 ================================== ==========================================
 Update written while BUSY          PENDING is set and the committed set takes
-                                   the new values at once. When the
-                                   acknowledge returns, one transfer carries
-                                   the committed set as it is then. Further
-                                   updates before that only renew the
-                                   committed set.
+                                   the new values at once. One transfer
+                                   follows the return of the acknowledge
+                                   and carries the committed set as it is at
+                                   its issue. Further updates before that
+                                   only renew the committed set.
 Staging write during a transfer    Staging changes. The held set and the
                                    transfer do not.
 Update that reaches the pixel      The set lands in that frame, all of it.
@@ -205,14 +209,27 @@ sof inside a frame                 Given in the specification under *Outside
 Timing of an update
 ~~~~~~~~~~~~~~~~~~~
 
-Let E be the rising edge of ``reg_clk`` at which the update write is performed
-(with BUSY clear), at which the acknowledge that releases a pending update is
-seen, or at which the forced transfer is issued after a reset (Resets). A sof
-presented in a pixel clock that begins 3 pixel clock periods or more after E
-takes the new set. A sof presented in a clock that begins less than 2 periods
-after E takes the old one. Between the two, either set may be taken, and
-always the whole of one. The acknowledge is seen on ``reg_clk`` 2 to 3
-register clocks after the sof that takes the set, and BUSY falls then.
+The update is counted from E, the rising edge of ``reg_clk`` that issues its
+transfer:
+
+* for an update written with BUSY clear, the edge that performs the write,
+* for a pending update, the edge after the one at which its releasing
+  acknowledge is seen,
+* for the forced transfer, the edge that issues it after a reset (Resets).
+
+A sof presented in a pixel clock that begins 3 pixel clock periods or more
+after E takes the new set. A sof presented in a clock that begins less than 1
+period after E takes the old one. Between 1 and 3 periods after E, either set
+may be taken, and always the whole of one. The acknowledge is seen at the
+second or third rising edge of ``reg_clk`` after the ``pix_clk`` edge that
+samples the sof that takes the set, and BUSY falls there.
+
+These bounds hold at the block's pins at every corner. In RTL simulation a
+sof up to 2 periods after E takes the old set, but in the layout the
+insertion delay of the ``pix_clk`` registers exceeds that of the ``reg_clk``
+registers by 3.4 to 3.9 ns at ss (Chiayi-DE integration notes, Clocks). A
+``pix_clk`` edge at the pins a few nanoseconds before E can therefore already
+sample the request.
 
 Resets
 ~~~~~~
@@ -232,7 +249,7 @@ the reset is performed. A reset input or a release that changes close to a
 rising edge of the clock that samples it can be seen one edge later. With E at
 the issue edge, the update rule above gives the frame that takes the forced
 set. After a pixel reset there is no old set to run on, so a sof in a clock
-that begins less than 2 pixel periods after E is ignored, and one between 2 and
+that begins less than 1 pixel period after E is ignored, and one between 1 and
 3 periods after it may be taken or ignored.
 
 Scan

@@ -37,16 +37,18 @@ The nominal raster is 1440 x 1100 clocks with 1280 x 1024 active pixels at
 
 Supported geometry:
 
-=============================== =================
+=============================== ====================================
 Item                            Range
-=============================== =================
+=============================== ====================================
 width W                         8 to 1280 pixels
 height H                        3 lines or more
 horizontal blanking             16 clocks or more
 line period P                   one value throughout a frame,
                                 4095 clocks at most
-vertical blanking               4 line periods or more
-=============================== =================
+vertical blanking               4 line periods or more from the end
+                                of the last line of a frame to the
+                                next sof
+=============================== ====================================
 
 What the block does outside this range is stated under *Outside the supported
 geometry* below.
