@@ -140,7 +140,7 @@ RELEASE_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corn
 release-views: views
 	cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) views/
 
-.PHONY: accept accept-bad release-views compare-builds
+.PHONY: accept accept-bad release-views compare-builds capture-order-bad
 
 early: $(BUILD)/place_global.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place_global.odb
@@ -148,11 +148,16 @@ early: $(BUILD)/place_global.odb
 check-floorplan: $(ODB)
 	CHECK_ODB=$(ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# SRAM capture order on a database with a clock tree. It has no prerequisite,
-# so that checking a database never rebuilds the stages ahead of it.
+# SRAM capture order on a routed database at ss, tt and ff, each corner on
+# its own extracted parasitics (SPEF_SLOW, SPEF_TYPICAL and SPEF_FAST below).
+# A corner without its SPEF fails. No prerequisite, so that checking a
+# database never rebuilds the stages ahead of it.
 TREE_ODB ?= $(BUILD)/cts.odb
 capture-order:
-	CHECK_ODB=$(TREE_ODB) $(OPENROAD) scripts/capture_order.tcl
+	CHECK_ODB=$(TREE_ODB) CHECK_SPEF_SLOW=$(SPEF_SLOW) CHECK_SPEF_FAST=$(SPEF_FAST) CHECK_SPEF_TYPICAL=$(SPEF_TYPICAL) $(OPENROAD) scripts/capture_order.tcl
+
+capture-order-bad:
+	tests/capture_order/bad_inputs.sh $(BUILD)
 
 # Clock insertion and skew by group at ss and ff, and clock pin slew at tt, on
 # a database with a clock tree. SPEF_SLOW, SPEF_FAST and SPEF_TYPICAL, given
@@ -189,111 +194,6 @@ picture: $(BUILD)/place.odb
 picture-routed: $(BUILD)/final.odb
 	PICTURE_ODB=$(BUILD)/final.odb PICTURE_PNG=runs/layout_routed.png openroad -python -exit scripts/layout_picture.py
 
-# ECO 1
-# The output range is an ECO on the routed database of release 1.3. Its RTL,
-# model, bench and case generator change by eco/output_range.patch, applied
-# to a copy, so that the frozen sources still rebuild release 1.3.
-ECO1 := build/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_SOURCES := $(sort $(shell find rtl model tb tests flow constraints designs scripts -type f -not -path '*/__pycache__/*')) Makefile eco/output_range.patch
-
-$(ECO1)/%.inputs: FORCE
-	@mkdir -p $(ECO1)
-	@{ yosys -V; openroad -version; md5sum $(INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO1)/src.inputs: INPUTS = $(ECO1_SOURCES)
-
-$(ECO1_SRC)/patched: $(ECO1)/src.inputs
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl model tb tests flow constraints designs scripts Makefile $(ECO1_SRC)/
-	patch -s -d $(ECO1_SRC) -p1 < eco/output_range.patch
-	cd $(ECO1_SRC) && python3 tests/gen_cases.py > /dev/null
-	touch $@
-
-eco1-src: $(ECO1_SRC)/patched
-
-# The patched sources on both kits, with the IHP wrappers, and the IHP
-# reference synthesized from them in the copy's own build folder
-eco1-test: eco1-src
-	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
-	signoff run signoff/chiayi_de_eco1.toml --only lock,design,bench -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test_eco1
-	signoff run signoff/chiayi_de_ihp_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/test_eco1_ihp
-
-eco1-ihp: eco1-src
-	$(MAKE) -C $(ECO1_SRC) synth-ihp NUM_THREADS=$(NUM_THREADS)
-
-# ECO 1 LAYOUT
-# The patched RTL is synthesized in the copy. The ECO's own stage copies the
-# changed cones onto release 1.3's routed database and stitches the new flops
-# into the chains, the next reroutes the touched nets, and the third repairs
-# antennas. The frozen flow's repair,
-# fill and view scripts then run on it under the ECO's setup.
-ECO1_FLOW := FLOW_SETUP=flow/chiayi_de_eco1/setup.tcl
-ECO1_LIB := $(FLOW_LIB) flow/chiayi_de_eco1/setup.tcl
-ECO1_HANDOFF := $(ECO1)/handoff
-ECO1_MODEL_DIR := $(ECO1)/model
-
-$(ECO1)/logic.inputs: INPUTS = $(ECO1_LIB) flow/eco1_logic.tcl flow/eco_patch.tcl eco/patch_netlist.py eco/netlist.py eco/output_range.registers
-$(ECO1)/route_wires.inputs: INPUTS = $(ECO1_LIB) flow/eco1_route.tcl flow/eco_patch.tcl eco/blocked_nets.py flow/chiayi_de/route.tcl
-$(ECO1)/route_detail.inputs: INPUTS = $(ECO1_LIB) flow/eco1_antenna.tcl flow/eco_patch.tcl flow/chiayi_de/route.tcl
-$(ECO1)/eco.inputs: INPUTS = $(ECO1_LIB) flow/chiayi_de_eco1/eco_stage.tcl flow/eco_patch.tcl flow/eco.tcl flow/extract.tcl flow/chiayi_de/route.tcl flow/chiayi_de/eco.tcl
-$(ECO1)/final.inputs: INPUTS = $(ECO1_LIB) flow/final.tcl flow/chiayi_de/route.tcl
-$(ECO1)/views.inputs: INPUTS = $(ECO1_LIB) $(VIEWS_INPUTS)
-$(ECO1)/view_liberty.inputs: INPUTS = $(ECO1_LIB) $(VIEW_LIBERTY_INPUTS)
-$(ECO1)/gds.inputs: INPUTS = $(GDS_INPUTS)
-
-# The copy is made afresh whenever a source file changes, so the netlist is
-# copied only when it differs, and a layout stage reruns only when its
-# content does.
-$(ECO1)/synth.v: $(ECO1_SRC)/patched
-	$(MAKE) -C $(ECO1_SRC) synth NUM_THREADS=$(NUM_THREADS)
-	for file in synth.v synchronizers.txt; do cmp -s $(ECO1_SRC)/build/chiayi_de/$$file $(ECO1)/$$file || cp $(ECO1_SRC)/build/chiayi_de/$$file $(ECO1)/; done
-
-$(ECO1)/logic.odb: $(BUILD)/final.odb $(ECO1)/synth.v $(ECO1)/logic.inputs
-	$(ECO1_FLOW) $(OPENROAD) flow/eco1_logic.tcl > $(ECO1)/logic.log 2>&1 || { tail -20 $(ECO1)/logic.log; exit 1; }
-
-$(ECO1)/route_wires.odb: $(ECO1)/logic.odb $(ECO1)/route_wires.inputs
-	$(ECO1_FLOW) $(OPENROAD) flow/eco1_route.tcl > $(ECO1)/route_wires.log 2>&1 || { tail -20 $(ECO1)/route_wires.log; exit 1; }
-
-$(ECO1)/route_detail.odb: $(ECO1)/route_wires.odb $(ECO1)/route_detail.inputs
-	$(ECO1_FLOW) $(OPENROAD) flow/eco1_antenna.tcl > $(ECO1)/route_detail.log 2>&1 || { tail -20 $(ECO1)/route_detail.log; exit 1; }
-
-$(ECO1)/eco.odb: $(ECO1)/route_detail.odb $(ECO1)/eco.inputs
-	FLOW_SETUP=flow/chiayi_de_eco1/eco_stage.tcl $(OPENROAD) flow/eco.tcl > $(ECO1)/eco.log 2>&1 || { tail -20 $(ECO1)/eco.log; exit 1; }
-
-$(ECO1)/final.odb: $(ECO1)/eco.odb $(ECO1)/final.inputs
-	$(ECO1_FLOW) $(OPENROAD) flow/final.tcl > $(ECO1)/final.log 2>&1 || { tail -20 $(ECO1)/final.log; exit 1; }
-
-$(ECO1)/final.gds: $(ECO1)/final.odb $(ECO1)/gds.inputs
-	$(PYTHON_EXE) scripts/stream_gds.py $(ECO1)/final.def $@ > $(ECO1)/gds.log 2>&1 || { tail -20 $(ECO1)/gds.log; exit 1; }
-
-$(ECO1_HANDOFF)/$(DESIGN).lef: $(ECO1)/final.odb $(ECO1)/views.inputs
-	$(ECO1_FLOW) HANDOFF_DIR=$(ECO1_HANDOFF) $(OPENROAD) flow/views.tcl > $(ECO1)/views.log 2>&1 || { tail -20 $(ECO1)/views.log; exit 1; }
-
-$(ECO1_HANDOFF)/$(DESIGN)_%.lib: $(ECO1)/final.odb $(ECO1)/view_liberty.inputs $(ECO1_HANDOFF)/$(DESIGN).lef
-	$(ECO1_FLOW) VIEW_CORNER=$* HANDOFF_DIR=$(ECO1_HANDOFF) MODEL_DIR=$(ECO1_MODEL_DIR) $(OPENROAD) flow/view_liberty.tcl > $(ECO1)/view_liberty_$*.log 2>&1 || { tail -20 $(ECO1)/view_liberty_$*.log; exit 1; }
-	TOP_CORNER=$* TOP_KIND=flat TOP_VIEWS=$(ECO1_HANDOFF) TOP_OUT=$(ECO1_MODEL_DIR)/flat_$*.tsv sta -no_init -exit flow/top_timing.tcl > $(ECO1_MODEL_DIR)/flat_$*.log 2>&1 || { tail -20 $(ECO1_MODEL_DIR)/flat_$*.log; exit 1; }
-	TOP_CORNER=$* TOP_KIND=model TOP_VIEWS=$(ECO1_HANDOFF) TOP_MODEL=$(ECO1_MODEL_DIR)/$(DESIGN)_$*.lib TOP_OUT=$(ECO1_MODEL_DIR)/model_$*.tsv sta -no_init -exit flow/top_timing.tcl > $(ECO1_MODEL_DIR)/model_$*.log 2>&1 || { tail -20 $(ECO1_MODEL_DIR)/model_$*.log; exit 1; }
-	python3 flow/view_bound.py $(ECO1_MODEL_DIR)/$(DESIGN)_$*.lib $(ECO1_MODEL_DIR)/flat_$*.tsv $(ECO1_MODEL_DIR)/model_$*.tsv $@
-
-eco1-synth: $(ECO1)/synth.v
-eco1: $(ECO1)/final.odb
-eco1-gds: $(ECO1)/final.gds
-eco1-views: $(ECO1_HANDOFF)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_HANDOFF)/$(DESIGN)_$(corner).lib)
-
-# The ECO's new cells marked on its final layout
-eco1-picture: $(ECO1)/final.odb
-	PICTURE_ODB=$(ECO1)/final.odb PICTURE_BASE=$(ECO1)/base_cells.txt PICTURE_PNG=runs/layout_eco1.png openroad -python -exit scripts/layout_picture.py
-
-# Release 1.4's views, committed apart from release 1.3's
-eco1-release-views: eco1-views
-	mkdir -p views/eco1
-	cp $(addprefix $(ECO1_HANDOFF)/,$(RELEASE_VIEWS)) views/eco1/
-
-.PHONY: eco1-src eco1-test eco1-ihp eco1-synth eco1 eco1-gds eco1-views eco1-picture eco1-release-views
-
 # CHECKS
 # The test command: model tests, then the sign-off command's function checks
 # on both kits. Each partial run gets its own folder, since a run empties it.
@@ -303,7 +203,6 @@ test:
 	tests/four_state/lost_reset.sh
 	signoff run signoff/chiayi_de.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/test_sky130
 	signoff run signoff/chiayi_de_ihp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/test_ihp
-	$(MAKE) eco1-test
 
 # The tests and the flow share nothing, so they run side by side
 ci:
@@ -318,27 +217,15 @@ ci-layout:
 	$(MAKE) check-floorplan-bad
 
 # SIGN-OFF
-# Every result from a clean checkout: release 1.3's flow to GDS and its
-# views with the three syntheses beside it, then release 1.3's sign-off
-# beside ECO 1's layout, then ECO 1's sign-off. Every step runs, and the
-# target fails if any failed. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change
-# that moves the main figures, and ECO1_SIGNOFF_ARGS=--release holds the
-# ECO to the release bars.
+# Every result from a clean checkout: the flow to GDS and the views with the
+# IHP synthesis beside it, then the sign-off command on both kits and our
+# checks. Every step runs, and the target fails if any failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures.
 SIGNOFF_ARGS ?=
-ECO1_SIGNOFF_ARGS ?=
 FINAL_SPEF := SPEF_SLOW=$(BUILD)/final_slow.spef SPEF_FAST=$(BUILD)/final_fast.spef SPEF_TYPICAL=$(HANDOFF)/$(DESIGN)_typical.spef
-ECO1_SPEF := SPEF_SLOW=$(ECO1)/final_slow.spef SPEF_FAST=$(ECO1)/final_fast.spef SPEF_TYPICAL=$(ECO1_HANDOFF)/$(DESIGN)_typical.spef
 signoff:
-	$(MAKE) -j 4 -k --output-sync=target gds views synth-ihp eco1-synth eco1-ihp
-	@status=0; \
-	$(MAKE) -j 2 -k --output-sync=target signoff-release13 eco1-gds eco1-views || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	echo "make signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above )"; \
-	exit $$status
-
-# Release 1.3: the sign-off command on both kits and our checks. It runs
-# beside the ECO's layout stages, which share nothing with it but the start.
-signoff-release13:
+	$(MAKE) -j 3 -k --output-sync=target gds views synth-ihp
 	@status=0; \
 	signoff run signoff/chiayi_de.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/chiayi_de || status=1; \
 	signoff run signoff/chiayi_de_ihp.toml --only lock,design,bench,gatesim -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/chiayi_de_ihp || status=1; \
@@ -347,34 +234,10 @@ signoff-release13:
 	$(MAKE) four-state-netlist || status=1; \
 	$(MAKE) accept || status=1; \
 	$(MAKE) check-floorplan ODB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) capture-order TREE_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) capture-order TREE_ODB=$(BUILD)/final.odb $(FINAL_SPEF) || status=1; \
 	$(MAKE) clock-report TREE_ODB=$(BUILD)/final.odb $(FINAL_SPEF) || status=1; \
-	echo "release 1.3 checks: $$( [ $$status = 0 ] && echo every step passed || echo a step failed )"; \
+	echo "make signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above )"; \
 	exit $$status
-
-# ECO 1: the sign-off command on both kits and our checks on the ECO's
-# database, netlist and views. The four-state runs use the patched sources
-# and bench in the copy.
-signoff-eco1:
-	@status=0; \
-	signoff run signoff/chiayi_de_eco1.toml -j $(NUM_THREADS) $(ECO1_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/chiayi_de_eco1 || status=1; \
-	signoff run signoff/chiayi_de_ihp_eco1.toml --only lock,design,bench,gatesim -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/chiayi_de_ihp_eco1 || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	echo "ECO 1 checks: $$( [ $$status = 0 ] && echo every step passed || echo a step failed )"; \
-	exit $$status
-
-eco1-checks:
-	@status=0; \
-	$(MAKE) scan-flush NETLIST=$(ECO1)/final.v CHAIN_LIST=$(ECO1)/reports/scan_chains.txt || status=1; \
-	$(MAKE) -C $(ECO1_SRC) four-state || status=1; \
-	$(MAKE) -C $(ECO1_SRC) four-state-netlist NETLIST=$(abspath $(ECO1)/final.v) || status=1; \
-	ACCEPT_UNREAD_WDATA="26 27 28 29 30 31" ACCEPT_CONSTANT_RDATA="26 27 28 29 31" $(MAKE) accept VIEWS=$(ECO1_HANDOFF) ACCEPT_OUT=$(ECO1)/accept || status=1; \
-	CHECK_ODB=$(ECO1)/final.odb $(ECO1_FLOW) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(ECO1_FLOW) $(MAKE) capture-order TREE_ODB=$(ECO1)/final.odb || status=1; \
-	$(ECO1_FLOW) $(MAKE) clock-report TREE_ODB=$(ECO1)/final.odb $(ECO1_SPEF) || status=1; \
-	exit $$status
-
-.PHONY: signoff-release13 signoff-eco1 eco1-checks
 
 # IHP reference, synthesized only
 synth-ihp:

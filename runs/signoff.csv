@@ -17,21 +17,3 @@ chiayi_de,setup_slack_ns,0.255522
 chiayi_de,synth_cells,63181
 chiayi_de,timed_endpoints,23692
 chiayi_de,wire_length_um,2.14294e+06
-chiayi_de_eco1,bench_latency_cycles,2926
-chiayi_de_eco1,bench_latency_spread_cycles,0
-chiayi_de_eco1,bench_line_cycles,1440
-chiayi_de_eco1,bench_pixels_per_clock,1
-chiayi_de_eco1,cell_area_um2,520694
-chiayi_de_eco1,core_area_um2,5.18813e+06
-chiayi_de_eco1,die_area_um2,5.29139e+06
-chiayi_de_eco1,excepted_endpoints,1718
-chiayi_de_eco1,exceptions,16
-chiayi_de_eco1,hold_slack_ns,0.029492
-chiayi_de_eco1,latency_beyond_three_lines,-1394
-chiayi_de_eco1,max_delays_ns,10
-chiayi_de_eco1,period_ns,12.626
-chiayi_de_eco1,power_mw,134.222
-chiayi_de_eco1,setup_slack_ns,-0.348237
-chiayi_de_eco1,synth_cells,63853
-chiayi_de_eco1,timed_endpoints,24524
-chiayi_de_eco1,wire_length_um,2.33245e+06
