@@ -597,6 +597,15 @@ their 725 expected outputs are those of release 1.3.
 Status
 ------
 
+ECO 1 is deferred and release 1.4 is not signed off. The repository now
+builds release 1.3.1, which is release 1.3 with the first line's width
+mended in the RTL (specification, Stream) and has no output range. The
+ECO's patch, scripts and sign-off configurations stay in ``eco/``,
+``flow/`` and ``signoff/``, outside the build and CI, and run at commit
+f10a5d8 on release 1.3's database, where ``make eco1-test``, ``make
+eco1`` and the targets below are defined. The figures below are from
+that commit.
+
 * ``make eco1-test`` passes: the model tests (41), and ``signoff run
   --only lock,design,bench`` on the patched copy with the sky130 wrappers
   (16 of 16 bench items) and with the IHP wrappers (16 of 16). It is part

@@ -847,11 +847,13 @@ in the ECO stage.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2c1e283, the last change to ``rtl/``. A later RTL
+The RTL is frozen at commit 6934d46, the last change to ``rtl/``. A later RTL
 change needs a reason from a report, a review or a failing test. A functional
-ECO leaves ``rtl/`` at this commit. Its RTL change is a patch kept with the
-ECO and applied to a copy of the sources (Chiayi-DE ECO 1: programmable output
-range). The outline is frozen with the RTL:
+ECO leaves ``rtl/`` at the frozen commit. Its RTL change is a patch kept with
+the ECO and applied to a copy of the sources. The patch of ECO 1 (Chiayi-DE
+ECO 1: programmable output range) applies to the RTL of release 1.3, commit
+2c1e283. The outline is frozen with the RTL, and it is the outline of
+release 1.3:
 
 =============================== =====================================
 Item                            Value
@@ -859,7 +861,7 @@ Item                            Value
 die                             3253.12 x 1626.56 um (W = 2H)
 die area                        5,291,395 um2
 core                            3232.88 x 1604.80 um
-utilization as defined above    46.08% (synthesized cells and macros)
+utilization as defined above    46.05% (synthesized cells and macros)
 =============================== =====================================
 
 Hand-off views

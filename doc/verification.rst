@@ -28,9 +28,11 @@ The bench takes R = 1, the radius as built.
 
 A frame is sent with one or two parameter sets that it may run on. The output
 must match one of them for the whole frame, which also catches a torn set.
-Two sets are given only where the interface allows either, which is a sof in a
-clock that begins 2 to 3 pixel periods after the update edge E, and a frame in
-progress during a register reset that meets a transfer.
+Two sets are given only for a sof in a clock that begins 2 to 3 pixel periods
+after the update edge E, and for a frame in progress during a register reset
+that meets a transfer. The interface allows either set from 1 period after E,
+because of the clock insertion in the layout, so the bench holds the RTL to
+the old set over a wider band than the interface does, which the RTL meets.
 
 A pixel reset drops every output row that has not finished at the assertion,
 and frames whose sof falls before the forced transfer are sent as frames that
@@ -198,20 +200,22 @@ Mutants
 The sign-off's mutants check draws 30 mutants over all modules and 20 more
 in control logic, of which the specification's limits require 26 and 14 to be
 caught. We ran the default draw, which the sign-off uses, and a second draw
-(``--seed 2``) on the RTL of commit 2c1e283:
+(``--seed 2``) on the RTL of commit 6934d46:
 
 ============== ============ ============== ==========
 Run            Draw         All modules    Control
 ============== ============ ============== ==========
-mutants_seed1  default      29 of 30       17 of 20
+rel18a         default      29 of 30       18 of 20
 mutants_seed2  ``--seed 2`` 25 of 30, FAIL 19 of 20
 ============== ============ ============== ==========
 
-None of the ten survivors changes anything that the specification or the
+None of the nine survivors changes anything that the specification or the
 interface defines at the ports, so no test was added for them. Each was also
 run on test=random with seeds 3 to 8, test=reset_sweep with seeds 3 and 4, and
 test=pixel_reset, test=register_reset and test=registers with seed 3, and
-survived all 110 runs. Places are given as the mutants report gives them.
+survived all of those runs. Those runs were made on the RTL of commit
+2c1e283, which differs from 6934d46 only in how line 0's column advances,
+and were not repeated. Places are given as the mutants report gives them.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +242,7 @@ survived all 110 runs. Places are given as the mutants report gives them.
        geometry (8 pixels and 16 clocks of blanking, flush lines at P), so
        the parity is in place. Closer starts need a line cut short, and the
        pixel values of that frame are not specified.
-   * - default, 104 (control)
+   * - default, 105 (control)
      - line_store, ``fetch_first`` in ``read_slot`` (line_store.sv line 39)
      - Inverted, so the line memories read word w + 1 in every clock except
        the word-0 fetch, which comes one clock later.
@@ -247,19 +251,8 @@ survived all 110 runs. Places are given as the mutants report gives them.
        every clock that uses it is the same. Word 0 still arrives at least 12
        clocks before column 0 of the next line. A read never meets a write at
        its address (w + 1 against w). Only the read port's activity grows.
-   * - default, 107 (control)
-     - line_timing, ``column`` (line_timing.sv line 180)
-     - Bit 10 of the next value inverted in every clock that is not a line
-       start, so the count runs 0, 1025, 2, 1027 and so on.
-     - ``column`` is read only through ``column_next``. The mutated count is
-       a one-to-one map of the true one (bit 10 inverted on even columns),
-       and the first line stores W - 1 in the same form that later lines and
-       the 1280-pixel limit compare with, so every run ends at the same
-       column. Only the stand-in period (``column_next`` + 17) can be wrong.
-       The second line replaces it, so it would time only the flush lines of
-       a one-line frame, and the specification supports H of 3 or more.
    * - seed 2, 5 (all)
-     - line_timing, ``row_src_next`` (line_timing.sv line 206)
+     - line_timing, ``row_src_next`` (line_timing.sv line 210)
      - The constant 1 (R - i of the centre row) becomes 0 in ``source >
        count_next``, so in the first line of a frame the centre window row
        comes from LS0 instead of the input.
@@ -310,7 +303,7 @@ survived all 110 runs. Places are given as the mutants report gives them.
      - line_store, ``read_slot`` (line_store.sv line 36)
      - ``phase[1]`` stuck at 1 in ``phase[1] & ln_valid``, so the line
        memories read word w + 1 in every clock of a line.
-     - As for default number 104: the extra reads are of the word that phase
+     - As for default number 105: the extra reads are of the word that phase
        1 has just read and that is written two clocks later, and at column 0
        the extra read is of word 0, which the word-0 fetch has already read.
        Only the read port's activity grows.
@@ -322,8 +315,12 @@ bench. Seed 2 number 12 reduces the pixel reset synchronizer to one flop,
 which only review or a structural check can find. Default number 2 is
 equivalent, but the check gave up on its proof.
 
-The coverage check on the same RTL and bench (run coverage) reached 99.20% of
-lines (740 of 746) and 98.16% of branches (213 of 217). The branches not
+The default draw's mutant 108 inverts bit 10 of line 0's column count. It
+is caught by the frames of ``+test=period`` whose first line has a gap,
+since the count now ends a line only on valid pixels.
+
+The coverage check on the same RTL and bench (run rel18a) reached 99.20% of
+lines (742 of 748) and 98.17% of branches (215 of 219). The branches not
 reached are the period clamp above 4095 clocks and the one-pixel line in
 line_timing, and the two clamps of b in the regression.
 
@@ -332,14 +329,16 @@ Checks outside the bench
 
 The following checks need a clock tree or a layout.
 
-* SRAM capture order. At each corner, the clock of every SRAM wrapper's
+* SRAM capture order. At ss, tt and ff, the clock of every SRAM wrapper's
   capture register must arrive at least 0.2 ns before the macro's ``clk1``
-  (Chiayi-DE detail enhancer: specification, Memories). Timing analysis cannot
-  show a miss, because the macro's Liberty view has no arc from that edge, so
-  ``scripts/capture_order.tcl`` compares the two arrivals. It runs at the
-  clock tree and global route and was seen to fail with ``clk1`` left on the
-  tree. On the final database (run route_final) it passed with leads of
-  0.36 ns or more at ff, with placement estimates of the wires.
+  (Chiayi-DE detail enhancer: specification, Memories). Timing analysis
+  cannot show a miss, because the macro's Liberty view has no arc from that
+  edge, so ``scripts/capture_order.tcl`` compares the two arrivals. ``make
+  signoff`` runs it on the final database with each corner's extracted
+  parasitics, and a corner without them fails as not measured. The flow
+  runs the same comparison at ss and ff on estimates after the clock tree
+  and at global route. ``make capture-order-bad`` sees it fail on a capture
+  register delayed by four clock delay cells and on a missing typical SPEF.
 * Scan flush through every chain of the layout netlist (below).
 * Clock skew and insertion at the port registers, the units and the SRAM
   pins (below).

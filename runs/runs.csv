@@ -106,3 +106,9 @@ eco1_trial8_antenna,2026-12-25,188764e,eco1 route_detail,,,,,0,,,"no derating: r
 eco1_trial8_derated,2026-12-25,e9e28f3,eco1 eco,-5.252,,-0.075,26,,,,"the derated route of trial 6 beside the release run: same round 0; round 1 rerouted 542 nets, 38 gate pins over the antenna rules, repair_antennas crashed (setDiodeLoc, dbInst getBBox)"
 rel17a,2026-12-25,d483f9c,eco1 final,-0.348,-1.294,0.029,0,0,520694,,"clean clone of e9e28f3, ECO layout at each later fix; release 1.3 SIGNOFF PASS (30 checks) and our checks pass; ECO stage -0.919 to -0.350 ns, 58 slew misses; ECO sign-off FAIL: slack, electrical, goals (1337 added, 2 moved), one open net (routing, lvs, parasitics); 24 checks pass"
 rel17b,2026-12-25,f788392,eco1 final,-0.407,-1.360,0.029,0,0,520710,,"rel17a's logic and route stages in the working checkout, antenna stage and on with moved cells' nets rerouted: open fixed; ECO stage -0.919 to -0.408 ns, 36 slew misses; ECO sign-off (at 0588f29) 26 checks pass, record 20 of 20; misses: slack, electrical, goals (1337 added, 2 moved), port register spread 0.681 ns"
+rel18a,2026-12-25,f00a2d7,place_global,0.220,0.000,0.052,,,465141,66961,"RTL of 6934d46 (first line's width counted in valid pixels), working checkout, 8 threads; 63,190 cells after synthesis"
+rel18a,2026-12-25,f00a2d7,cts,0.090,0.000,0.016,,,494761,68860,
+rel18a,2026-12-25,f00a2d7,route_global,0.015,0.000,0.051,0,,505072,71239,
+rel18a,2026-12-25,f00a2d7,eco,0.295,0.000,0.032,,0,505765,71452,
+rel18a,2026-12-25,f00a2d7,final,0.295,0.000,0.032,,0,505765,71452,"sign-off SIGNOFF PASS, 30 passed, record renewed; setup +0.492 (pix_in_valid to u_line_timing.period), hold ff +0.031, tt +0.061; our checks pass, capture order at ss, tt and ff on extracted SPEF; IHP lock, design, bench, gatesim 11 of 12 (pending row)"
+mutants_seed2,2026-12-25,f00a2d7,mutants,,,,,,,,"--seed 2 on the RTL of 6934d46: 25 of 30 (FAIL, bar 26), 19 of 20 in control; the same survivors as on 2c1e283"
