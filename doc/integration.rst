@@ -7,34 +7,32 @@ register port on reg_clk, and it is handed over as the abstract, a timing
 model for each corner, the netlist, the parasitics and the functional
 constraints (Chiayi-DE detail enhancer: specification, Hand-off views).
 
-The figures come from run closure7, which rebuilt the block from a clean
-checkout of commit 45bb2c6 with ``make signoff``: the flow to GDS and the
-views, the full sign-off and our own checks. Before the sign-off step the
-run's views were copied into ``views/`` and the checkout was brought to
-commit 1359797, which changes no flow input. Most figures come from its
-reports and sign-off, and the model figures from its hand-off views. The
-comparison of the models with the flat database and the session with ideal
-clocks were not repeated on it, and those two are from run closure (commit
-9ddf553), as marked where they stand. Each figure is given once, in a table,
-with its source beside it.
+The figures come from run rel18a, a build of the mended RTL (release 1.3.1)
+in a checkout whose flow inputs equal commit f00a2d7. The run went through
+the flow to GDS and the views, the full sign-off and our own checks, and
+``views/`` holds its hand-off views. Most figures come from its reports and
+sign-off, and the model figures from its hand-off views. Each figure is given
+once, in a table, with its source beside it.
 
-The block is signed off. The sign-off of run closure7 passes with no check
-failed (Estimates and open items), and so do our own checks on the same run:
-the scan flush, four-state on the RTL and on the layout netlist, the
-acceptance of the hand-off views, the floorplan targets, the capture order
-and our clock report.
+The block is signed off. The sign-off of run rel18a ends in SIGNOFF PASS with
+30 checks passed and none failed (Estimates and open items), and our own
+checks on the same run all pass: the scan flush, four-state on the RTL and on
+the layout netlist, the acceptance of the hand-off views, the floorplan
+targets, the capture order and our clock report.
 
 Release 1.4
 -----------
 
 Release 1.4 adds the output range (OUTPUT_RANGE at 0x18, Chiayi-DE
-interface, Registers) as ECO 1 on release 1.3's routed database. The pins,
-their edges, layers and order, the outline, the supply straps and the
-latency are those of release 1.3, and the tables below hold for both
-releases except where this section says otherwise. Its views are in
-``views/eco1/`` (the LEF abstract and the three timing models) and in
-``build/eco1/handoff/`` after ``make eco1-gds eco1-views`` (netlist, SPEF,
-SDC, pin order), with the GDS in ``build/eco1/final.gds``.
+interface, Registers) as ECO 1 on release 1.3's routed database. It is not
+signed off, and its flow runs at commit f10a5d8 (``make eco1-gds
+eco1-views``), whose ``views/eco1/`` holds its LEF abstract and timing
+models. Release 1.3.1, the block that this repository builds, is release 1.3
+with the first-line width mended and has no OUTPUT_RANGE, so 0x18 reads 0
+there and a write to it is ignored. The pins, their edges, layers and order,
+the outline, the supply straps and the latency of release 1.4 are those of
+release 1.3, and the tables below hold for it except where this section says
+otherwise.
 
 * The top must connect ``cfg_wdata[25:16]`` and ``cfg_rdata[25:16]`` to bits
   25:16 of its bus. Release 1.3 does not read ``cfg_wdata[31:16]`` and
@@ -67,7 +65,7 @@ placed upright (R0). A flipped or rotated block would move its pin edges and
 turn its supply straps, and it has not been tried.
 
 ============================== ==============================================
-Item                           Value (run closure7, hand-off abstract)
+Item                           Value (run rel18a, hand-off abstract)
 ============================== ==============================================
 size                           3253.12 x 1626.56 um (5,291,395 um2)
 site grid                      unithd, 0.46 x 2.72 um: 7,072 sites by 598 rows
@@ -114,20 +112,21 @@ the port buffer, the clock root buffer or a hold delay cell.
 ========================== =================================================
 Area in the abstract       Pins
 ========================== =================================================
-gate 0.990 um2             ``scan_in[0]``
 gate 0.852 um2             ``pix_clk``, ``reg_clk``, ``scan_en``
-gate 0.495 um2             ``pix_in_sof``, ``pix_rst_n``, ``reg_rst_n``,
+gate 0.7425 um2            ``pix_rst_n``
+gate 0.495 um2             ``pix_in_sof``, ``pix_in_eof``, ``reg_rst_n``,
                            ``scan_mode``, ``scan_in[1]``, ``scan_in[7]``
-gate 0.426 um2             ``scan_in[6]``
-gate 0.2475 um2            ``pix_in_valid``, ``pix_in_eol``, ``pix_in_eof``,
-                           ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``,
+gate 0.426 um2             ``scan_in[0]``, ``scan_in[6]``
+gate 0.2475 um2            ``pix_in_valid``, ``pix_in_eol``, ``cfg_write``,
+                           ``cfg_addr[7:4]``, ``cfg_addr[2:0]``,
                            ``cfg_wdata[15:0]``, ``scan_in[2]``
+gate 0.159 um2             ``cfg_req``, ``cfg_addr[3]``
 gate 0.126 um2             ``pix_in_data[9:0]``, ``scan_in[5:3]``
 diffusion 0.891 um2        every output (55)
 none                       ``cfg_wdata[31:16]``, which are not read
 ========================== =================================================
 
-These are the areas of the hand-off abstract of run closure7. The abstract
+These are the areas of the hand-off abstract of run rel18a. The abstract
 states no ``ANTENNAPARTIALMETALAREA``, so the top's antenna check sees only its
 own metal against these gate areas.
 
@@ -139,7 +138,7 @@ the block, and each net has 59 of them. The block joins them to its met4
 straps and to the met4 supply pins of the macros.
 
 ============================== ==============================================
-Item                           Value (run closure7, hand-off abstract)
+Item                           Value (run rel18a, hand-off abstract)
 ============================== ==============================================
 direction                      horizontal, x 0 to 3253.12 um
 width                          1.6 um
@@ -199,19 +198,20 @@ block's clock pins, taken midway between the early and late arrival, so the
 ================================ ================ ================ ================
 Clock pins                       ss, min to max   tt, min to max   ff, min to max
 ================================ ================ ================ ================
-``pix_clk`` registers            4.720 to 5.139   2.650 to 2.890   1.770 to 1.929
-pixel input registers            4.737 to 4.908   2.653 to 2.765   1.776 to 1.852
-pixel output registers           4.953 to 5.033   2.800 to 2.838   1.874 to 1.901
-SRAM write clocks (clk0)         5.408 to 6.519   3.060 to 3.679   2.037 to 2.449
-SRAM read clocks (clk1)          6.725 to 7.374   3.785 to 4.135   2.518 to 2.734
-``reg_clk`` registers            1.265 to 1.310   0.718 to 0.745   0.489 to 0.510
+``pix_clk`` registers            4.662 to 5.285   2.626 to 2.954   1.761 to 1.957
+pixel input registers            4.671 to 4.975   2.631 to 2.804   1.767 to 1.883
+pixel output registers           5.051 to 5.073   2.849 to 2.865   1.908 to 1.911
+SRAM write clocks (clk0)         5.678 to 6.146   3.202 to 3.465   2.125 to 2.299
+SRAM read clocks (clk1)          6.904 to 7.239   3.868 to 4.057   2.558 to 2.670
+``reg_clk`` registers            1.239 to 1.293   0.699 to 0.732   0.477 to 0.501
 ================================ ================ ================ ================
 
-These are from our clock report on the final database of run closure7 with
+These are from our clock report on the final database of run rel18a with
 the flow's extracted parasitics, in ns. The report passes on every item. The
-worst clock pin slew at tt is 117.8 ps at ``u_coef_store.column[7]``, and
-none of the 5,285 ``pix_clk`` pins is over the 150 ps limit. The
-``pix_clk`` spread at ss is 0.420 ns against a limit of 0.8 ns.
+worst clock pin slew at tt is 122.2 ps at
+``u_coef_store.g_memory[4].u_memory.read_done``, and none of the 5,285
+``pix_clk`` pins is over the 150 ps limit. The ``pix_clk`` spread at ss is
+0.623 ns against a limit of 0.8 ns.
 
 The timing models count every arc from the block's clock pin, so the whole
 insertion is inside each setup, hold and clock-to-output figure. They also
@@ -221,20 +221,21 @@ carry the spread of each tree as its ``min_clock_tree_path`` and
 ========== ============== ============== ==============
 Model      ss, min to max tt, min to max ff, min to max
 ========== ============== ============== ==============
-pix_clk    4.68 to 7.33   2.64 to 4.13   1.77 to 2.73
-reg_clk    1.23 to 1.27   0.71 to 0.74   0.49 to 0.51
+pix_clk    4.62 to 7.20   2.62 to 4.05   1.76 to 2.67
+reg_clk    1.20 to 1.26   0.70 to 0.73   0.48 to 0.50
 ========== ============== ============== ==============
 
-These are the rising-edge values of the hand-off models of run closure7, in
+These are the rising-edge values of the hand-off models of run rel18a, in
 ns.
 
 The models were written with a 0.15 ns transition at each clock pin and no
 driving cell, so the top's clock driver and its wire to the pin come on top.
 The top must time the block with propagated clocks. With ideal clocks OpenSTA
 takes the model's tree off each arc as a macro clock tree delay. In our
-session on the ss model of run closure, the pixel input setup slack and the
-pixel output hold slack then turned negative, each by exactly the model's
-``min_clock_tree_path``.
+session on the ss model of run rel18a, with the budgets counted from the mean
+arrivals (Port budgets), the pixel input setup slack, the pixel output hold
+slack and the register output hold slack each fell by exactly the model's
+``min_clock_tree_path`` of its clock and turned negative.
 
 Port budgets
 ------------
@@ -244,8 +245,8 @@ the mean clock arrival at the block's registers, the midpoint of the early and
 late arrival, averaged over the registers of the clock (Chiayi-DE detail
 enhancer: specification, Clock trees). In the hand-off SDC each delay refers to
 the clock pin of the register nearest that mean (``-reference_pin``):
-``u_regression.s2_pipe[0][73]`` for ``pix_clk`` and
-``u_control.cfg_rdata[1]`` for ``reg_clk`` in run closure7.
+``u_coef_store.tap_a1[0][14]`` for ``pix_clk`` and
+``u_control.held_bypass`` for ``reg_clk`` in run rel18a.
 
 ============================ =========== =========== ============
 Ports                        Input max   Output max  Min, both
@@ -264,11 +265,11 @@ The mean arrivals that the sign-off measured are:
 ========== ========= ========= =========
 Clock      ss        tt        ff
 ========== ========= ========= =========
-pix_clk    4.804     2.702     1.806
-reg_clk    1.303     0.738     0.503
+pix_clk    4.930     2.766     1.846
+reg_clk    1.276     0.722     0.493
 ========== ========= ========= =========
 
-These come from the sign-off of run rel13c (release 1.3), in ns.
+These come from the sign-off of run rel18a, in ns.
 
 In the terms of the timing model, whose arcs start at the block's clock pin,
 with T the period and M the mean arrival:
@@ -284,23 +285,22 @@ beside the pin's own capacitance, worst pin of each group, in ns:
 =================== ============================ =========== ===========
 Ports               Figure                       ss          ff
 =================== ============================ =========== ===========
-pixel input         setup                        1.118       0.103
-pixel input         hold                         3.354       1.333
-pixel output        clock to output, latest      8.236       2.937
-pixel output        clock to output, earliest    6.608       2.437
-register input      setup                        4.564       1.375
-register input      hold                         0.619       0.307
-register output     clock to output, latest      2.909       1.039
-register output     clock to output, earliest    2.376       0.867
+pixel input         setup                        1.577       0.275
+pixel input         hold                         3.667       1.441
+pixel output        clock to output, latest      8.666       3.079
+pixel output        clock to output, earliest    5.820       2.159
+register input      setup                        4.887       1.507
+register input      hold                         0.660       0.314
+register output     clock to output, latest      2.950       1.063
+register output     clock to output, earliest    2.196       0.798
 =================== ============================ =========== ===========
 
-These were read from the hand-off models of run closure7 (release 1.2),
-before the models were bounded, and have not been renewed for release 1.3. The worst pins at
-ss are ``pix_in_valid``, ``pix_in_sof``, ``pix_out_data[7]``,
-``pix_out_eof``, ``cfg_addr[6]``, ``cfg_wdata[9]``, ``cfg_rdata[30]`` and
-``cfg_rdata[0]``, in the order of the rows. At ff they are the same except
-for pixel input hold (``pix_in_data[5]``) and the latest pixel output
-(``pix_out_data[9]``).
+These were read from the bounded hand-off models of run rel18a, in which the
+earliest clock-to-output is the second arc of each output (below). The worst
+pins at ss are ``pix_in_valid``, ``pix_in_data[0]``, ``pix_out_data[8]``,
+``pix_out_data[0]``, ``cfg_addr[0]``, ``cfg_wdata[15]``, ``cfg_rdata[30]``
+and ``cfg_ack``, in the order of the rows. At ff they are the same except
+for register input hold (``cfg_wdata[11]``).
 
 The models bound the layout. Each one is timed in a one-instance top with
 the constraints above and a lag of 0, once as the model and once as the
@@ -312,12 +312,12 @@ aside and writes one clock-to-output table, the latest, which the top would
 also read for hold. Each clocked output therefore has a second arc, the
 earliest clock-to-output, under ``when : "!scan_mode"``. The models carry
 the block's derates, so a derate that the top puts on them only adds
-pessimism. ``make accept`` repeats the comparison on the hand-off
-views and fails if a model gives any port more slack than the layout by more
-than 2 ps (runs model_bound). At the stated driver (buf_2), load (10 fF) and
-clock pin transition (150 ps) the models equal the layout to within 0.05 ps
-in every group, so they are neither optimistic nor pessimistic there. A
-weaker driver slows the layout's input paths but not the models' scalar
+pessimism. ``make accept`` repeats the comparison on the hand-off views and
+fails if a model gives any port more slack than the layout by more than 2 ps
+(runs model_bound). At the stated driver (buf_2), load (10 fF) and clock pin
+transition (150 ps) the models of run rel18a equal the layout to within
+0.05 ps in every group, so they are neither optimistic nor pessimistic there.
+A weaker driver slows the layout's input paths but not the models' scalar
 checks.
 
 The resets are asynchronous. Their model arcs (a recovery check on the first
@@ -344,14 +344,14 @@ every group of a clock meets its budgets:
 ========= ================= ================= =================
 Clock     ss                tt                ff
 ========= ================= ================= =================
-pix_clk   3.484 to 5.273    2.098 to 3.065    1.426 to 2.026
-reg_clk   0.645 to 2.100    0.448 to 1.128    0.343 to 0.734
+pix_clk   3.690 to 5.640    2.186 to 3.204    1.480 to 2.109
+reg_clk   0.681 to 2.146    0.459 to 1.149    0.352 to 0.748
 ========= ================= ================= =================
 
-These are from the acceptance run inside the ``make signoff`` of run
-rel13c (release 1.3), on its bounded models, in ns. It passed on the layout items as
-well: the frozen outline, every pin on its edge and layer, the pin order, and
-the antenna areas on every pin that has a cell on its net.
+These are from the acceptance run (``make accept``) of run rel18a, on its
+bounded models, in ns. It passed on the layout items as well: the frozen
+outline, every pin on its edge and layer, the pin order, and the antenna
+areas on every pin that has a cell on its net.
 
 The block's own registers lie inside each range (insertion table above). The
 top must clock its registers on these ports inside the same ranges, which the
@@ -379,7 +379,7 @@ Item                            Value
 =============================== ==================================================
 L on the nominal raster         2 x 1440 + 46 = 2926 clocks (36.9 us at 12.626 ns)
 measured on the bench           2926 clocks, spread 0 (sign-off of run
-                                closure7, ``+test=workload``)
+                                rel18a, ``+test=workload``)
 =============================== ==================================================
 
 The neighbour downstream delays chroma and sync by the same L clocks. Because
@@ -486,25 +486,25 @@ Scan
 ----
 
 The chains were stitched in the layout and every chain passed our scan flush
-on the final netlist of run closure7:
+on the final netlist of run rel18a:
 
 ========== ========== ========= ==========================
-Chains     Clock      Length    Scan flush, run closure7
+Chains     Clock      Length    Scan flush, run rel18a
 ========== ========== ========= ==========================
 0 to 6     pix_clk    755 each  passed
 7          reg_clk    126       passed
 ========== ========== ========= ==========================
 
 ==================================== ============================
-Shift mode, sign-off of run closure7 Slack
+Shift mode, sign-off of run rel18a   Slack
 ==================================== ============================
-setup at ss                          +5.59 ns
-hold at ff                           +0.030 ns
-hold at tt                           +0.046 ns
+setup at ss                          +5.75 ns
+hold at ff                           +0.031 ns
+hold at tt                           +0.061 ns
 ==================================== ============================
 
 The shift mode finds the same worst hold paths as the functional mode. At tt
-that is a path into the read address of LS0 (``addr1[4]``), which rests on
+that is a path into the read chip select of CS4 (``csb1``), which rests on
 the SRAM's typical view.
 
 ``scan_mode`` at 1 bypasses the reset synchronizers, so the reset ports act
@@ -532,13 +532,13 @@ again, as at power-up, before functional use.
 
 Capture, ATPG patterns and fault coverage are not covered by anything here.
 The scan enable drives every scan flop and clock gate through a buffer tree
-that the flow builds after global placement, and in run closure7 no pin of
+that the flow builds after global placement, and in run rel18a no pin of
 that tree is over the slew limit.
 
 Power
 -----
 
-Power is from the sign-off of run closure7. It was computed at tt on the
+Power is from the sign-off of run rel18a. It was computed at tt on the
 activity of the bench's workload run, two 1280 x 8 frames at the nominal line
 period, with the sign-off's own extraction. Our
 sign-off configuration adds an assumed 5 mW to each macro on top of the power
@@ -547,11 +547,11 @@ in its Liberty view.
 =================================== ===========================
 Figure                              Value
 =================================== ===========================
-total                               133.0 mW
-cells and macros from Liberty       98.0 mW
+total                               133.1 mW
+cells and macros from Liberty       98.1 mW
 assumed for the SRAMs, 7 x 5 mW     35.0 mW
 SRAMs in total                      65.8 mW
-clock network                       21.2 mW
+clock network                       21.6 mW
 leakage                             0.12 mW
 supply current, each rail           about 74 mA
 =================================== ===========================
@@ -568,7 +568,7 @@ vccd1    0.842 mV (0.047%)  53.2 mV (2.95%)
 vssd1    0.842 mV (0.047%)  53.2 mV (2.95%)
 ======== ================== ==========================
 
-The drop was measured by the sign-off of run closure7. As said under Supply,
+The drop was measured by the sign-off of run rel18a. As said under Supply,
 it holds only if the top's met5 lands on the straps along their length.
 
 Estimates and open items
@@ -581,18 +581,16 @@ that includes a macro arc rests on that view and is an estimate:
   drop,
 * every timing path through a macro, among them the block's worst setup at
   ff (SRAM read data into a capture register) and its worst hold at tt (an
-  SRAM read address pin),
+  SRAM read chip select pin),
 * every model arc that passes through a macro (the models say so in their
   comment attribute).
 
 None of the port figures above passes through a macro. The worst port paths
 start or end at registers of the control unit and the reconstruction.
 
-The sign-off of run closure7 ends in SIGNOFF PASS, with 29 checks passed and
-none failed. Five checks do not apply to it:
+The sign-off of run rel18a ends in SIGNOFF PASS, with 30 checks passed and
+none failed. Four checks do not apply to it:
 
-* lock, because the run's checkout has no copy of the locked limits beside
-  it, so nothing was compared,
 * frozen, because the configuration freezes nothing,
 * levels, because no macro is a hardened block (one with a GDS and no
   netlist),
@@ -602,31 +600,31 @@ none failed. Five checks do not apply to it:
 Its timing, clock and electrical items stand as below:
 
 ===================================== ============== ==============================
-Item (sign-off of run closure7)       Limit          Measured
+Item (sign-off of run rel18a)         Limit          Measured
 ===================================== ============== ==============================
 slew at ss                            0.75 ns        met, no pin over, worst
-                                                     0.594 ns at the CS2 read
-                                                     address (``addr1[2]``)
+                                                     0.479 ns at the LS0 read
+                                                     address (``addr1[5]``)
 slew at tt                            0.75 ns        met, no pin over, worst
-                                                     0.355 ns at the same pin
-hold at tt                            0 ns           met, +0.046 ns
+                                                     0.293 ns at the same pin
+hold at tt                            0 ns           met, +0.061 ns
 clock pin slew at tt                  150 ps         met, none of 5,411 pins
-                                                     over, worst 117.8 ps
+                                                     over, worst 122.2 ps
 capacitance at ss                     Liberty limits met, no pin over
-port registers from the mean at ss    0.5 ns         met, 0.171 ns, none of 158
+port registers from the mean at ss    0.5 ns         met, 0.257 ns, none of 159
                                                      over
 ===================================== ============== ==============================
 
-The clock pin slew at tt and the ``pix_clk`` spread at ss failed in run
-closure5, both set by one leaf buffer of the ``pix_clk`` balance. The flow of
-run closure7 groups a branch net's early registers behind buffers of their
-own, as the leaf clusters are grouped, and sets the balance target at the
-99th percentile of the register arrivals. Its ECO stage also resizes the leaf
-drivers of clock pins over 150 ps at tt, and in run closure7 it found no pin
-over that limit. Neither item is on the sign-off's pending list any more.
+The clock pin slew at tt and the ``pix_clk`` spread at ss are kept inside
+their limits by the ``pix_clk`` balance and the ECO stage. The balance groups
+a branch net's early registers behind buffers of their own, as the leaf
+clusters are grouped, and sets its target at the 99th percentile of the
+register arrivals. The ECO stage resizes the leaf drivers of clock pins over
+150 ps at tt, and in run rel18a it found no pin over that limit. Neither item
+is on the sign-off's pending list.
 
 Hold is met at every corner. The worst hold path at tt ends on an SRAM read
-address (LS0 ``addr1[4]``) and rests on the SRAM's typical view.
+chip select (CS4 ``csb1``) and rests on the SRAM's typical view.
 
 The models also list ``vccd1`` and ``vssd1`` as signal inputs with no
 capacitance and no arcs, while the hand-off netlist has no supply ports. The
