@@ -135,7 +135,8 @@ Second review
      - The capture clock must arrive at least 0.2 ns before the macro's read
        clock at every corner, checked by our own script on the routed design.
      - capture_order at the clock tree and global route (seen to fail with
-       clk1 on the tree); the routed design is not built yet
+       clk1 on the tree), and on the final database at ss, tt and ff with
+       extracted parasitics in run rel18a (``make capture-order-bad``)
    * - SR-3
      - medium
      - A register reset alone changes the live pixel-domain parameters at an

@@ -102,7 +102,8 @@ real load is larger than the 10 fF of the table.
 Synthesis of each kit
 ---------------------
 
-Figures are from commit 2c1e283.
+Figures are from commit 6934d46, in the two syntheses that the sign-offs of
+run rel18a checked.
 
 Both kits are synthesized by ``flow/synth.tcl`` with their own setup file
 (``flow/chiayi_de/setup.tcl``, ``flow/chiayi_de_ihp/setup.tcl``), with the same
@@ -116,11 +117,11 @@ from a typical-only view and are estimates.
 Figure                          sky130             IHP SG13G2
 =============================== ================== ==================
 slow corner                     ss_100C_1v60       slow_1p08V_125C
-cells (macros and gates in)     62,789             56,025
-standard-cell area              0.399 mm2          0.774 mm2
+cells (macros and gates in)     63,197             55,401
+standard-cell area              0.397 mm2          0.767 mm2
 macro area                      1.992 mm2          1.055 mm2
-worst setup slack, pix_clk      +4.26 ns           +5.16 ns
-worst setup slack, reg_clk      +35.63 ns          +37.29 ns
+worst setup slack, pix_clk      +4.00 ns           +5.11 ns
+worst setup slack, reg_clk      +35.19 ns          +37.45 ns
 =============================== ================== ==================
 
 Cells by unit:
@@ -128,82 +129,94 @@ Cells by unit:
 ============== ========= ===========
 Unit           sky130    IHP SG13G2
 ============== ========= ===========
-regression     31,995    29,506
-reconstruct    13,963    11,704
-statistics     12,395    10,770
-coef_store     2,536     2,204
-control        1,428     1,357
-line_store     507       489
+regression     32,008    29,070
+reconstruct    13,733    11,364
+statistics     12,870    10,855
+coef_store     2,631     2,257
+control        1,457     1,371
+line_store     503       489
 top            32        31
 ============== ========= ===========
+
+The units are counted before the netlist is flattened. Flattening removes
+30 registers that nothing reads, with the logic that only they use, and adds
+the ties and port buffers. The units therefore add up to 63,234 on sky130 and
+55,437 on IHP, and not to the flat counts above.
 
 The reset network is a single unbuffered net in both netlists, because its
 buffer tree is built only in the layout, after global placement on sky130.
 Its recovery paths are therefore left out of the slack above. On sky130 the
-worst path is the reconstruction's energy sum, and on IHP an SRAM capture
-register, whose input arc comes from the macro's slow view.
+worst path ends in the reconstruction's fine boost product (``boost_fine``).
+On IHP it runs through the regression's normalization shift into the residual
+table (``residual_20``), and the SRAM capture registers, whose input arc comes
+from the macro's slow view, follow 0.05 ns behind.
 
 sky130 layout beside synthesis
 ------------------------------
 
-The layout of run closure7 was built from a clean checkout of commit 45bb2c6,
-from a netlist synthesized again to exactly the cells of the sky130 netlist
-above. Its cell and area figures come from its sign-off and its hand-off
-netlist. The slack figures come from the flat final database of run closure
-(commit 9ddf553) with the flow's extracted parasitics (OpenRCX, the kit's
-maximum rules at ss and minimum rules at ff), propagated clocks, and
-``constraints/func.sdc`` with its uncertainty and derates. That session was
-not repeated on run closure7. Slack is for paths between registers of one
-clock, as in synthesis.
+Run rel18a laid out the sky130 netlist above, with the flow inputs of commit
+f00a2d7. Its cell and area figures come from its sign-off, and its taps and
+antenna diodes were counted on its final database. The slack figures are the
+slack items of its sign-off in the functional mode. The sign-off extracts its
+own parasitics (OpenRCX with the kit's maximum, nominal and minimum rules at
+ss, tt and ff) and times ``constraints/func.sdc`` with propagated clocks and
+the SDC's uncertainty and derates.
 
-=============================== ================== ======================== ========================
-Figure, sky130                  synthesis          layout, run closure      layout, run closure7
-=============================== ================== ======================== ========================
-standard cells, gates in        62,782             71,277, and 39,925 taps  71,259, taps not counted
-standard-cell area, no taps     0.399 mm2          0.503 mm2                0.509 mm2
-macros                          7, 1.992 mm2       7, 1.992 mm2             7, 1.992 mm2
-setup slack at ss, pix_clk      +4.26 ns           +0.781 ns                not read
-setup slack at ss, reg_clk      +35.63 ns          +33.84 ns                not read
-hold slack at ss, pix_clk       not timed          +0.179 ns                not read
-setup slack at ff, pix_clk      not timed          +4.28 ns                 not read
-hold slack at ff, pix_clk       not timed          +0.030 ns                not read
-hold slack at ff, reg_clk       not timed          +0.161 ns                not read
-=============================== ================== ======================== ========================
+=============================== ================== ==========================
+Figure, sky130                  synthesis          layout, run rel18a
+=============================== ================== ==========================
+standard cells, gates in        63,190             71,452, and 40,142 taps
+standard-cell area, no taps     0.397 mm2          0.506 mm2
+macros                          7, 1.992 mm2       7, 1.992 mm2
+setup slack at ss, pix_clk      +4.00 ns           +0.492 ns (pixel input)
+setup slack at ss, reg_clk      +35.19 ns          not given
+hold slack at ss                not timed          +0.247 ns (pix_clk)
+setup slack at tt               not timed          +3.791 ns (pixel input)
+hold slack at tt                not timed          +0.061 ns (pix_clk)
+setup slack at ff               not timed          +4.545 ns (pix_clk)
+hold slack at ff                not timed          +0.031 ns (pix_clk)
+=============================== ================== ==========================
 
-Run closure2 had 39,925 taps, as run closure had.
+Each slack item of the sign-off gives the worst path of one mode and corner
+over both clocks and names it, with no figure per clock. Every worst path it
+names is a pix_clk path, and the layout's slack on reg_clk is not given.
 
-The layout slack was read in an OpenROAD session of our own on the final
-database of run closure. The worst pix_clk setup at ss is a reconstruction
-path and needs no macro arc. The worst setup at ff is an SRAM read path and
-the worst hold at ss ends on an SRAM read address pin, so both of these are
-estimates. The synthesized figures include SRAM arcs from the typical view and
-are estimates too. The layout adds to the synthesized cells the clock trees
-with their balancing delay cells, the buffer trees of the scan enable and the
-resets, the repair and hold buffers and the antenna diodes (2,641 in run
-closure, 2,319 in run closure7), and its flops are scan flops.
+The synthesized slack is for paths between registers of one clock. The worst
+layout setup at ss and at tt starts at a pixel input (``pix_in_valid`` into
+``line_timing``'s ``period``, ``pix_in_sof`` into its ``last_column``), and
+synthesis does not time such paths. The worst hold at ss and at tt ends on the
+read chip select of CS4 (``csb1``), and the worst setup at ff is the LS1 read
+data into its capture register. These three rest on the SRAM's typical view
+and are estimates, as are the synthesized figures. The worst hold at ff ends
+on a scan data pin in the statistics unit.
 
-The sign-off of run closure, with its own extraction, agrees on hold at ff
-and comes within 2 ps at ss. Its worst setup at ss is a pixel input path,
-which this table leaves out.
+The layout adds to the synthesized cells the clock trees with their balancing
+delay cells, the buffer trees of the scan enable and the resets, the repair
+and hold buffers and 2,422 antenna diodes, and its flops are scan flops.
 
-The sign-off of run closure7 meets setup and hold at every corner, with the
-worst setup at ss +0.511 ns on a pixel input path and the worst hold
-+0.185 ns at ss, +0.046 ns at tt and +0.030 ns at ff. Its electrical check
-passes with no slew or capacitance miss, and its clocks check passes with a
-worst clock pin slew at tt of 117.8 ps against 150 ps, none of 5,411 pins
-over. The sign-off ends in SIGNOFF PASS with 29 checks passed, and the sky130
-block is signed off (Chiayi-DE integration notes, Estimates and open items).
+The sign-off of run rel18a meets setup and hold at every corner. Its
+electrical and clock items are listed in Chiayi-DE integration notes,
+Estimates and open items.
 
 Function on both kits
 ---------------------
 
 The bench passes on the RTL with each kit's wrappers and macro model in both
-sign-offs of run closure7: eleven runs, one pixel per clock, a latency of 2926
+sign-offs of run rel18a: eleven runs, one pixel per clock, a latency of 2926
 clocks on the nominal raster with no spread. The same runs pass at gate level
 from three random starts and from all ones, on the sky130 synthesized and
-layout netlists and on the IHP synthesized netlist (gatesim). The IHP
-reference is synthesized only, and its sign-off runs the lock, design, bench
-and gatesim checks alone. It ends PARTIAL, because with no layout its gatesim
-item on the layout netlist stays pending. Lock does not apply to either
-sign-off of the run, since its checkout has no copy of the locked limits
-beside it.
+layout netlists and on the IHP synthesized netlist (gatesim).
+
+================ ====================== ======================
+Check            sky130, run rel18a     IHP SG13G2, run rel18a
+================ ====================== ======================
+lock             pass, 2 of 2           pass, 2 of 2
+design           pass, 14 of 14         pass, 14 of 14
+bench            pass, 15 of 15         pass, 15 of 15
+gatesim          pass, 22 of 22         open, 11 of 12
+sign-off         SIGNOFF PASS           PARTIAL
+================ ====================== ======================
+
+The IHP reference is synthesized only, and its sign-off runs these four
+checks alone. With no layout, its gatesim item on the layout netlist stays
+pending, and the sign-off ends PARTIAL.

@@ -30,7 +30,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # DERATES
-# The sky130 SRAM has a typical view only, so its arcs get 10% on top
+# The sky130 SRAM has a typical view only, so its late arcs take a 10% derate in place of 5%
 set_timing_derate -late 1.05
 set_timing_derate -early 0.95
 set_timing_derate -cell_delay -late $sram_derate [get_lib_cells */$sram]
