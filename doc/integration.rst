@@ -8,7 +8,9 @@ model for each corner, the netlist, the parasitics and the functional
 constraints (Chiayi-DE detail enhancer: specification, Hand-off views).
 
 The figures come from run rel18a, a build of the mended RTL (release 1.3.1)
-in a checkout whose flow inputs equal commit f00a2d7. The run went through
+in a checkout whose flow inputs equal commit f00a2d7. Run rel18b, a clean
+``make signoff`` of commit f00a2d7, gave the same database at every stage
+and the same views. The run went through
 the flow to GDS and the views, the full sign-off and our own checks, and
 ``views/`` holds its hand-off views. Most figures come from its reports and
 sign-off, and the model figures from its hand-off views. Each figure is given
