@@ -114,9 +114,10 @@ LOW            0         lower limit of the output pixel, unsigned
 HIGH           1023      upper limit of the output pixel, unsigned
 ============== ========= ==================================================
 
-OUTPUT_RANGE exists from release 1.4 (ECO 1) on. Release 1.3 and earlier
-have no such register. There 0x18 is an unmapped address, so a read returns 0
-and a write is acknowledged and ignored. Like the other RW parameter
+OUTPUT_RANGE exists in release 1.4 (ECO 1). Release 1.3.1, which this
+repository builds, release 1.3 and earlier have no such register. There 0x18
+is an unmapped address, so a read returns 0 and a write is acknowledged and
+ignored. Like the other RW parameter
 registers, OUTPUT_RANGE reads back staging, and a write to it takes effect
 only through an update.
 

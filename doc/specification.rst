@@ -273,8 +273,9 @@ update lands at a frame boundary, all of the set together.
 The output range is register OUTPUT_RANGE at byte address 0x18, with LOW in
 bits 9:0 and HIGH in bits 25:16, reset to 0 and 1023. It reads back staging
 like the other parameter registers and takes effect with the gains, through
-an update. The register exists from release 1.4 (ECO 1) on. Release 1.3 and
-earlier have no such register, and a read of 0x18 there returns 0.
+an update. The register exists in release 1.4 (ECO 1). Release 1.3.1, which
+this repository builds, release 1.3 and earlier have no such register: LOW
+and HIGH are fixed at 0 and 1023 there, and a read of 0x18 returns 0.
 
 Clocks and resets
 -----------------
