@@ -114,3 +114,4 @@ rel18a,2026-12-25,f00a2d7,final,0.295,0.000,0.032,,0,505765,71452,"sign-off SIGN
 mutants_seed2,2026-12-25,f00a2d7,mutants,,,,,,,,"--seed 2 on the RTL of 6934d46: 25 of 30 (FAIL, bar 26), 19 of 20 in control; the same survivors as on 2c1e283"
 rel18b,2026-12-25,f00a2d7,final,0.295,0.000,0.032,,0,505765,71452,"release 1.3.1: clean make signoff with --record in a fresh clone, 91 min; every stage database, the GDS, the views and runs/signoff.csv equal rel18a's; SIGNOFF PASS, 29 passed (lock not applicable in the clone); our checks pass, capture order at ss, tt and ff on extracted SPEF"
 rel18b_release,2026-12-25,f00a2d7,final,,,,,0,,,"signoff run --release on rel18b's database: SIGNOFF PASS, 30 passed, rebuilt 4 of 4, record 20 of 20"
+ci_clone,2026-12-25,c1bc2f2,place_global,,,,,,,,"fresh clone with an empty HOME through .ci/run in 1066 s: model tests, four-state, function checks with mutants and coverage on sky130, IHP function checks (no ECO 1 bench), flow, early sign-off and floorplan checks all passed"
