@@ -78,7 +78,7 @@ Liberty view only.
 | Four-state after reset | no unknown control output | 0 of 412 checks, RTL and layout netlist | rel18a (four-state) |
 | Hand-off views as the top reads them | edges, outline, pin order, antenna areas, budgets; models no more optimistic than the layout | ACCEPT PASS at ss, tt and ff; every model within 2 ps of the layout's flat slack at every port | rel18a (accept) |
 | Repeatable build | one layout for one commit | rel18a (working checkout) and rel18b (clean clone) of one commit: every stage database, the GDS and the views equal | rel18a, rel18b |
-| CI | 20 minutes | 874 s on the landing of commit f10a5d8 | CI |
+| CI | 20 minutes | 874 s on the landing of commit f10a5d8; 1066 s through `.ci/run` in a fresh clone of c1bc2f2 | CI, ci_clone |
 
 ## Closed and open
 
